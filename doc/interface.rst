@@ -198,19 +198,19 @@ Each slice has an index port and a value port with the same form: a
 valid/ready request and a credited return. The table gives the request and
 return fields.
 
-====================  =====  =====  ====================================================
-Port (per slice)      Dir    Width  Meaning
-====================  =====  =====  ====================================================
-``*_req_valid``       out    1      request offered
-``*_req_ready``       in     1      request taken when both high
-``*_req_addr``        out    48     byte address of the first beat
-``*_req_len``         out    2      number of beats minus one
-``*_req_tag``         out    5, 6   tag of the request (index 5 bits, value 6 bits)
-``*_rsp_valid``       in     1      return beat
-``*_rsp_tag``         in     5, 6   tag of the request that the beat belongs to
-``*_rsp_data``        in     64,128 beat data
-``*_rsp_credit``      out    1      one return credit, a one-cycle pulse
-====================  =====  =====  ====================================================
+====================  =====  ======  ====================================================
+Port (per slice)      Dir    Width   Meaning
+====================  =====  ======  ====================================================
+``*_req_valid``       out    1       request offered
+``*_req_ready``       in     1       request taken when both high
+``*_req_addr``        out    48      byte address of the first beat
+``*_req_len``         out    2       number of beats minus one
+``*_req_tag``         out    5, 6    tag of the request (index 5 bits, value 6 bits)
+``*_rsp_valid``       in     1       return beat
+``*_rsp_tag``         in     5, 6    tag of the request that the beat belongs to
+``*_rsp_data``        in     64,128  beat data
+``*_rsp_credit``      out    1       one return credit, a one-cycle pulse
+====================  =====  ======  ====================================================
 
 6.1 Requests
 ------------
@@ -267,7 +267,7 @@ Offset   Name             Access  Domain  Reset        Contents
 0x014    ``ERROR``        RW1C    clk     0x00000000   bit 0 ``BAD_DESC``, bit 1 ``COUNT``, bit 2 ``DECREASING``, bit 3 ``PROTOCOL``
 0x018    ``ELEMENTS``     RO      clk     0x00000000   elements delivered on the lanes, modulo 2^32
 0x01C    ``DESCRIPTORS``  RO      clk     0x00000000   descriptors accepted, modulo 2^32
-0x020    ``ERROR_ROW``    RO      clk     0x00000000   row of the first decreasing pointer, bits 11:0
+0x020    ``ERROR_ROW``    RO      clk     0x00000000   row of the first decreasing pointer, modulo 4096
 =======  ===============  ======  ======  ===========  =================================================
 
 ``CTRL`` and ``SCRATCH`` take the byte strobes. A write of 1 to an ``ERROR``
@@ -292,30 +292,30 @@ both halves of the handshake return to idle. The access in the first
 The slice has the same index and value ports as one slice of the top
 (section 6) and the ports in the table.
 
-=================  =====  =====  ==============================================================
-Port               Dir    Width  Description
-=================  =====  =====  ==============================================================
-``clk``            in     1      core clock
-``rst_n``          in     1      synchronized core reset from ``sgu_top``
-``scan_en``        in     1      scan shift enable
-``scan_in``        in     4      scan chain inputs
-``scan_out``       out    4      scan chain outputs
-``cfg_index_base`` in     48     descriptor field, static while a descriptor runs
-``cfg_value_base`` in     48     descriptor field, static while a descriptor runs
-``work_valid``     in     1      group offered
-``work_ready``     out    1      group taken when both high
-``work_group``     in     37     group number g (element number bits 39:3)
-``work_mask``      in     8      bit k: element 8g+k is in the descriptor's range
-``work_last``      in     8      bit k: element 8g+k ends a non-empty row
-``head_valid``     out    1      one slot offered to the top
-``head_pos``       out    2      slot position j in its group
-``head_data``      out    128    the slot's two values, element 2j in bits 63:0
-``head_mask``      out    2      element valid bits of the slot
-``head_last``      out    2      row-end bits of the slot
-``head_credit``    in     4      one head FIFO entry freed, bit j for position j
-``stat_idle``      out    1      no group queued, in flight or buffered
-``stat_error``     out    1      sticky protocol error, cleared by reset
-=================  =====  =====  ==============================================================
+====================  =====  =====  ==============================================================
+Port                  Dir    Width  Description
+====================  =====  =====  ==============================================================
+``clk``               in     1      core clock
+``rst_n``             in     1      synchronized core reset from ``sgu_top``
+``scan_en``           in     1      scan shift enable
+``scan_in``           in     4      scan chain inputs
+``scan_out``          out    4      scan chain outputs
+``cfg_index_base``    in     48     descriptor field, static while a descriptor runs
+``cfg_value_base``    in     48     descriptor field, static while a descriptor runs
+``work_valid``        in     1      group offered
+``work_ready``        out    1      group taken when both high
+``work_group``        in     37     group number g (element number bits 39:3)
+``work_mask``         in     8      bit k: element 8g+k is in the descriptor's range
+``work_last``         in     8      bit k: element 8g+k ends a non-empty row
+``head_valid``        out    1      one slot offered to the top
+``head_pos``          out    2      slot position j in its group
+``head_data``         out    128    the slot's two values, element 2j in bits 63:0
+``head_mask``         out    2      element valid bits of the slot
+``head_last``         out    2      row-end bits of the slot
+``head_credit``       in     4      one head FIFO entry freed, bit j for position j
+``stat_idle``         out    1      no group queued, in flight or buffered
+``stat_error``        out    1      sticky protocol error, cleared by reset
+====================  =====  =====  ==============================================================
 
 Groups are dealt to the slices in turn: within a descriptor, group g goes to
 slice g mod 4, and the walker deals at most one group a cycle. A slice
@@ -365,7 +365,7 @@ Sequential, index parity equal to element parity,          8                    
 crossing 64-byte lines
 Sequential, line-aligned (index equal to element number    8                      4T cycles
 modulo 8)
-Sequential, index parity opposite to element parity        6.4                    2T cycles
+Sequential, index parity opposite to element parity        6.4                    2.5T cycles
 Rows shorter than 8 elements                               one row a cycle        as above
 =========================================================  =====================  =====================
 

@@ -1,0 +1,139 @@
+============================
+Berberis-SGU design review
+============================
+
+1. Findings
+===========
+
+The architecture was reviewed before design work. Each finding is a case worked through the design that fails.
+Rows R1 to R10 come from the first review and rows S1 to S3 from a second
+review of the memory-port reset and the pointer rules. Every fix is written
+into the Berberis-SGU specification or the Berberis-SGU interface
+specification. No covering run has been recorded yet, so each cover is
+marked planned. The table gives the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Element 8 with index 4 and element 8 with index 5 give the same
+       tracker entry, and the beat holds the values of indices 4 and 5, so
+       one of them takes its neighbour's value. Odd-length runs (indices 10
+       to 12 against 11 to 13) fail alike.
+     - serious
+     - Each tracker entry holds the half of its first element in the beat
+       (address bit 3).
+     - Bench run scattered, Murphi pipeline model (planned)
+   * - R2
+     - With registers on both sides of the memory port and of ``head_``, a
+       completing beat raises ``lane_valid`` at edge 7, or 8 with a spare
+       crossbar stage, against a limit of 6.
+     - serious
+     - The top wires its memory ports to the slice pins through buffers
+       only, the head FIFO is bypassed when empty and no spare stage is
+       added, for five edges.
+     - Bench run workload (``slot_read_cycles``), routed timing of ``head_``
+       to the lane registers (planned)
+   * - R3
+     - With indices equal to element number plus 2, every group spans two
+       lines and needs two tags, so 48 tags hide 96 cycles. At 150 cycles of
+       latency the unit gives about 5.1 elements a cycle.
+     - serious
+     - The hidden latency is stated by case (T, 2T, 4T), and the workload
+       uses line-aligned indices at a latency within its range.
+     - Bench runs workload and offset2 (planned)
+   * - R4
+     - Each beat wrote both single-port pointer banks at once, so the walker
+       read two pointers in three cycles and rows of eight elements gave 5.3
+       elements a cycle.
+     - moderate
+     - The pointers of a beat are staged and written one a cycle into the
+       bank not being read. The limit of one row a cycle is stated.
+     - Bench run rows (planned)
+   * - R5
+     - Indices 5 and 6 need the beats of 4 and 5 and of 6 and 7, so runs of
+       two at random parity give about 5.3 elements a cycle, not 8.
+     - moderate
+     - The beat count ceil((m + i mod 2) / 2) and the rates that follow are
+       stated.
+     - Bench run mixed (planned)
+   * - R6
+     - A descriptor with a misaligned value base and 3 rows is refused, but
+       its 4 pointers remain and put every later descriptor two pointers
+       off. More than 511 such pointers deadlock the stream.
+     - serious
+     - The walker discards an illegal descriptor's pointers up to
+       ``rowptr_last``, and a count that disagrees with ``rowptr_last`` is an
+       error followed by resynchronization.
+     - Bench run errors (planned)
+   * - R7
+     - Tracker registers behind clock gates see no edge during a core reset
+       with 30 tags outstanding, so their valid bits stay set, the slice
+       never goes idle and ``desc_ready`` stays low. At power-up they stay
+       unknown.
+     - serious
+     - The clock-gate wrapper ORs the synchronized reset into the enable,
+       and each reset lasts at least eight cycles of its clock.
+     - Bench run core_reset, four-state simulation after reset (planned)
+   * - R8
+     - Counters in the ``pclk`` domain cannot follow the core. 16,000
+       elements in 2,000 cycles span 182 ``pclk`` edges, and a one-cycle
+       error pulse is caught about once in eleven.
+     - moderate
+     - Counters and sticky bits sit in the ``clk`` domain and are read
+       through a handshake. An access during a core reset ends with
+       ``apb_slverr``.
+     - Bench run apb (planned)
+   * - R9
+     - A boundary register on ``scan_en`` lies on a chain and shifts pattern
+       data into the slice's scan enable, so all sixteen slice chains fail.
+     - moderate
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` and
+       ``cfg_`` are never registered at the slice boundary, and ``scan_en``
+       is a buffer tree.
+     - Scan shift simulation through every chain at both levels (planned)
+   * - R10
+     - The locked cell limits (42,000 for the slice, 32,000 for the top) are
+       twice the estimates of 21,000 and 16,000.
+     - none
+     - No change. The limit is a ceiling for the size check, set at twice
+       the estimate because synthesis settings alone move the count by half.
+       The floorplan is held by the 54% utilization and by the outline added
+       at RTL freeze.
+     - Cell counts at first synthesis in the run table, utilization check
+       (planned)
+   * - S1
+     - The slice granted its initial credits when it left reset, and a far
+       end that releases a cycle later loses them. With a return buffer of 4
+       and one credit lost, three beats fill a four-cycle credit loop and
+       eight elements a cycle fall to six. Late by the whole depth, no data
+       returns.
+     - serious
+     - The return buffer depth of 4 is published. The far end resets its
+       credit count to it, and the slice grants credits only for beats
+       taken.
+     - Bench run memory (far end leaves reset late), Murphi messages model
+       (planned)
+   * - S2
+     - With pointers 0, 16, 8, 24, row 1 is an error and empty, and row 2
+       from 8 to 24 deals group 1 a second time. The lanes hang or elements
+       leave twice.
+     - serious
+     - A pointer smaller than its predecessor is replaced by the
+       predecessor for the following row too, so row 2 starts at 16.
+     - Bench run errors (planned)
+   * - S3
+     - A legal core reset of eight ``clk`` cycles plus the release lasts
+       about 9.1 ns, under the 10 ns ``pclk`` period, so it can fall between
+       two ``pclk`` edges and leave a waiting APB access unanswered.
+     - serious
+     - ``rst_n`` stays low for at least four ``pclk`` cycles. A waiting
+       access to a ``clk`` register ends with ``apb_slverr`` and both halves
+       of the handshake return to idle.
+     - Bench run apb (planned)

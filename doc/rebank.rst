@@ -1,0 +1,100 @@
+=========================
+Berberis-SGU rebank note
+=========================
+
+1. Rebank
+=========
+
+The memory release withdrew two SRAM shapes that the gather unit used. Both
+buffers are rebanked onto shapes that the ASAP7 kit lists, with their
+capacity and their latency kept. The table gives each withdrawn shape and
+its replacement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 34 20
+
+   * - Withdrawn shape
+     - Level
+     - Replacement
+     - Bank select
+   * - 256 x 128 two-port value buffer
+     - each slice
+     - four ``fakeregfile_128x64`` (low and high element, bank 0 and 1)
+     - slot bit 7
+   * - 512 x 64 single-port row-pointer buffer
+     - top
+     - two ``fakeram_256x64``
+     - pointer number bit 0
+
+No withdrawn shape is instanced anywhere in the design. The kit's
+``fakeram_256x128`` is not used either, because it is single-port and cannot
+take the value return's write and the drain's read in the same cycle. The
+index buffer keeps its shape, one ``fakeregfile_128x64`` in each slice with
+no bank select, and needs no change.
+
+The macro count is five ``fakeregfile_128x64`` in each slice and two
+``fakeram_256x64`` in the top, 22 in all. The macros have typical timing
+only, so the timing figures below are estimates.
+
+2. Value buffer
+===============
+
+The value buffer of a slice holds 256 slots of two FP64 elements. The four
+replacement macros (8.36 x 33.6 um, one write and one read port each) hold
+4 x 128 x 64 = 32,768 bits, the capacity of the withdrawn shape. Slot s lives
+in bank s[7] at row s[6:0]. The table gives what each macro holds.
+
+=======================  =======  ======================================
+Macro                    Bank     Contents
+=======================  =======  ======================================
+value bank 0 low         0        element 2j of slots 0 to 127
+value bank 0 high        0        element 2j+1 of slots 0 to 127
+value bank 1 low         1        element 2j of slots 128 to 255
+value bank 1 high        1        element 2j+1 of slots 128 to 255
+=======================  =======  ======================================
+
+The low and high macros have separate write addresses. A return beat whose
+two elements fall in neighbouring slots, as happens when the first element
+is odd, is therefore written in one cycle, even when the two slots lie in
+different banks.
+
+A slot read drives the address and enable into both macros of its bank. The
+bank mux follows the macro outputs and the result is registered at once,
+between the two macro columns. The bank mux and the wire from the far bank
+are new in this cycle. The 218 ps access, taken with a 10% derate as 240 ps,
+leaves 639 ps of the 909 ps period after the 30 ps setup uncertainty for the
+address launch, the mux, the wire and setup. The number of cycles from the
+return port to the lanes does not change.
+
+3. Row-pointer buffer
+=====================
+
+The row-pointer buffer in the top holds 512 pointers of 64 bits. The two
+replacement macros (16.72 x 42 um, single-port) hold 256 pointers each.
+Pointer p (counted modulo 512) lives in bank p[0] at row p[8:1].
+
+The walker reads consecutive pointers, so its reads alternate between the
+banks, one a cycle. The two pointers of an incoming beat are staged and
+written one a cycle, each into the bank that the walker is not reading in
+that cycle. One read and one write a cycle are sustained, as with the
+withdrawn shape, and a bank never sees a read and a write in the same cycle.
+
+4. Slot-read latency
+====================
+
+The slot-read latency is measured by the testbench at the ports, from the
+cycle in which the value beat that completes a head slot is on ``val_rsp_*``
+to the cycle in which ``lane_valid`` rises for that slot's elements. The
+workload run reports the worst interval as ``FIGURE slot_read_cycles``. The
+table gives the planned, required and measured figures.
+
+==================================  ======================
+Figure                              Cycles
+==================================  ======================
+Planned, without contention         5
+Required                            at most 6
+measured: see runs/                 not yet measured
+==================================  ======================
+
+The planned edges are given in the Berberis-SGU specification, section 2.4.

@@ -1,0 +1,549 @@
+===========================
+Berberis-SGU specification
+===========================
+
+1. Design
+=========
+
+The sparse-index gather unit (SGU) serves one vector core of an HPC
+processor. It takes a CSR descriptor and the row pointers of a range of rows,
+fetches the 32-bit column indices of those rows, gathers the FP64 value at
+each index and returns the values in element order on eight 64-bit lanes.
+The unit is implemented in ASAP7 at a core clock of 1.1 GHz (909 ps). Two SRAM
+shapes were withdrawn by the memory release, and the value buffer and the
+row-pointer buffer were rebanked onto listed shapes without other change. The
+ports and registers are specified in the Berberis-SGU interface
+specification, which this document does not repeat.
+
+The design has two levels. The slice is hardened once and placed four times
+(``u_slice0`` to ``u_slice3``). The table gives the planned size of each
+level, with the top's cells counted without the slices.
+
+=============  ======  ============================================  ========  ==============================
+Level          Copies  Contents                                      Cells     Macros
+=============  ======  ============================================  ========  ==============================
+``sgu_slice``  4       index fetch and expansion, run merge,         21,000    5 ``fakeregfile_128x64``
+                       tracker, value buffer, drain
+``sgu_top``    1       APB, intake, row-pointer buffer, walker,      16,000    2 ``fakeram_256x64``
+                       dealer, slice heads, crossbar, lanes
+=============  ======  ============================================  ========  ==============================
+
+The unit therefore holds about 100,000 placed cells and 22 macros. The
+slice parameter ``TRACKER_ENTRIES`` (written T below) sets the number of
+value requests that a slice can have outstanding. Its range is 32 to 48 and
+its planned value is 48. It is a default of ``sgu_slice`` that is not overridden
+at instantiation, and it is set after the first synthesis to bring the slice
+nearest 21,000 cells. The cell ceilings used at sign-off are twice these
+estimates, for the reason given in the Berberis-SGU design review, row R10.
+
+2. Operation
+============
+
+2.1 Elements and groups
+-----------------------
+
+Group g holds elements 8g to 8g+7 and is dealt to slice g mod 4. A row end
+inside a group does not split the group, so the dealing does not depend on
+row lengths. The first and last groups of a descriptor can be partial, and
+the element mask marks the elements in range.
+
+2.2 Top
+-------
+
+An illegal descriptor gathers nothing, but its row pointers are still read
+and discarded to keep the pointer stream in step with the descriptors.
+
+The row-pointer buffer holds 512 pointers in two single-port banks, selected
+by bit 0 of the pointer number. The two pointers of an incoming beat are
+staged and written one a cycle, each into the bank that the walker is not
+reading in that cycle. One read and one write a cycle are therefore
+sustained.
+
+The row walker reads one pointer a cycle, alternating banks, and turns each
+pair of consecutive pointers into an element range. It handles one row a
+cycle. It marks the last element of every non-empty row, and the mark leaves
+with the element as ``lane_last``. The pointer error rules are those of the
+Berberis-SGU interface specification, section 4.3. The dealer cuts the ranges
+into groups and sends at most one group a cycle, with its element and row-end
+masks, to the work queue of the slice that owns it.
+
+Each slice head contains four two-entry FIFOs of 128-bit slots, one for each
+slot position j (0 to 3), and a FIFO is bypassed when it is empty. Lanes 2j
+and 2j+1 take position j of their next group g from slice g mod 4, so the
+crossbar is a 4:1 mux of 64 bits for each lane, followed by the lane output
+register beside the lane pins. An entry is freed when both of its lanes have
+taken it.
+
+The control registers sit in the ``pclk`` domain. The counters and the
+sticky status and error bits change at the core rate and sit in the
+``clk`` domain and are reached from APB through a request and acknowledge
+handshake. All crossings go through a synchronizer wrapper.
+
+2.3 Slice
+---------
+
+The slice is a pipeline from the work queue to the head port. The table
+lists its stages.
+
+===================  ============================================  ======================
+Stage                Function                                      Rate
+===================  ============================================  ======================
+Work queue           holds groups (number, element mask, row-end   one group in four
+                     mask) from the dealer                         cycles at full rate
+Index request        requests the four index words (32 bytes) of   one a group
+                     a group
+Index buffer         one ``fakeregfile_128x64``, 32 groups of      64 bits a cycle
+                     four words, filled by tag in any order
+Expansion            reads one word (two indices) a cycle in       two elements a cycle
+                     group order, forms value base + 8 x index
+                     (48 bits)
+Run merge and issue  extends the open burst while the next index   one request a cycle
+                     is the previous plus one in the same 64-byte
+                     line
+Tracker              T entries: first slot and half, half of the   T outstanding
+                     first element in its beat (address bit 3),
+                     element count, beat count
+Value return         writes each 128-bit beat into one slot or     one beat a cycle
+                     two neighbouring slots
+Value buffer         256 two-element slots in four                 one write and one read
+                     ``fakeregfile_128x64``                        a cycle
+Drain                reads the head slot once its expected         one slot a cycle
+                     elements are in, sends it on ``head_``
+===================  ============================================  ======================
+
+Slots are allocated in group order, four to a group, so the drain order is
+element order. A slot is allocated before the request that fills it is
+issued, and a return beat does not wait for buffer space. The low and high
+element macros have separate write addresses. A beat whose two elements fall
+in neighbouring slots, as happens when the first element is odd, is therefore
+written in one cycle. A slot is not read in the cycle in which it is
+written.
+
+Run merge decides on indices rather than addresses. With a 64-byte aligned
+value base and 8-byte elements, two indices share a line when they agree
+above bit 2. The previous index plus one is registered a cycle ahead, and the
+one-cycle decision is an equality compare.
+
+2.4 Slot-read latency
+---------------------
+
+The testbench sees only the ports. It measures from the cycle in which the
+value beat that completes a head slot is on ``val_rsp_*`` to the cycle in
+which ``lane_valid`` rises for that slot's elements. The interval contains
+the slot read and bounds it from above. The top wires its memory ports to
+the slice pins directly below them through buffers only, with no register on
+the way. The table gives the clock edges counted from the cycle in which the
+beat is on the port, without contention.
+
+=====  ==================================================================
+Edge   Event
+=====  ==================================================================
+1      beat captured in the slice input register
+2      tag looked up, both halves written, slot valid bits set
+3      slot read: address and enable into both macros of the bank
+4      macro data, bank mux, slice ``head_`` register
+5      head FIFO bypass and crossbar mux into the lane register
+=====  ==================================================================
+
+The interval is five cycles, one less than the limit of six stated in the
+Berberis-SGU interface specification, section 10. The spare cycle absorbs
+contention at the head FIFO and the lanes. No stage is kept in reserve on the
+crossbar, because an added register there would use up that margin.
+
+2.5 Rates and their limits
+--------------------------
+
+A slice issues one value request a cycle and its return port takes one beat
+a cycle. A run of m elements that starts at index i needs
+ceil((m + i mod 2) / 2) beats, so a run that starts at an odd index costs one
+beat more. A group of eight sequential elements therefore needs four beats
+when the index and the element number have the same parity, and five when
+they differ (a run of 7 from an odd index needs 4 beats and the run of 1
+that follows in the next line needs 1).
+
+The hidden latency follows from the request rate. A slice keeps T requests
+outstanding and hides as many cycles as it takes to issue T requests at
+the rate that the pattern allows. The table derives the rate and hidden
+latency of each pattern. Beats, requests and cycles are counted for one
+group in one slice, and elements a cycle for the whole unit.
+
+================================  =====  ========  ======  ========  =======
+Index pattern                     Beats  Requests  Cycles  Elements  Latency
+                                                           a cycle   hidden
+================================  =====  ========  ======  ========  =======
+Scattered                         8      8         8       4         T
+Same parity, crossing lines       4      2         4       8         2T
+Line-aligned (index = n mod 8)    4      1         4       8         4T
+Opposite parity                   5      2         5       6.4       2T
+================================  =====  ========  ======  ========  =======
+
+For opposite parity the request count gives 2.5T, and the smaller figure of
+2T is the one guaranteed. With T = 48 the unit hides 48, 96 and 192 cycles of
+value latency in the three main cases. The index buffer holds 32 groups,
+which hide 128 cycles of index latency at four cycles a group. At most
+T x 8 = 384 elements are in flight against 512 slot halves, and the value
+buffer does not limit issue.
+
+The walker reads one pointer a cycle. Rows shorter than eight elements
+therefore limit the unit to one row a cycle, and rows of length L < 8 give L
+elements a cycle. The guaranteed rates are those of the Berberis-SGU
+interface specification, section 10.
+
+3. Memories and rebank
+======================
+
+The unit holds 22 macros. The table summarises them.
+
+==================  =====  ========================  ============================  ==============
+Memory              Level  Macro                     Count                         Bank select
+==================  =====  ========================  ============================  ==============
+Value buffer        slice  ``fakeregfile_128x64``    4 (low and high element,      slot bit 7
+                                                     bank 0 and 1)
+Index buffer        slice  ``fakeregfile_128x64``    1                             none
+Row-pointer buffer  top    ``fakeram_256x64``        2                             pointer number
+                                                                                   bit 0
+==================  =====  ========================  ============================  ==============
+
+The withdrawn shapes, their replacements and the measured slot-read latency
+are given in the Berberis-SGU rebank note. No withdrawn shape is instanced,
+and the kit's ``fakeram_256x128`` is not used. Each macro sits behind a
+wrapper with a behavioural model written for the project, because the kit's register file
+model has other ports. The macros have typical timing only, and the figures
+in this document that rest on their timing are estimates.
+
+4. Clocks, resets and modes
+===========================
+
+4.1 Clocks
+----------
+
+The unit has two asynchronous clocks. The table gives them by mode.
+
+==========  ==================  =============  ===================================
+Clock       Functional period   Shift period   Source
+==========  ==================  =============  ===================================
+``clk``     909 ps              10 ns          north-west corner, end of the
+                                               core's clock spine
+``pclk``    10 ns               10 ns          west edge, with the APB port
+==========  ==================  =============  ===================================
+
+The top builds a trunk from the corner to the middle of the slice row on M5
+and M6 with large buffers, and from it a balanced tree to the four slice
+clock pins and to the top registers. Each slice clock pin is at the middle of
+the slice's north edge, about 345 um of routing from the corner for slice 3.
+SRAM clock pins are taps of the register tree.
+
+The insertion delay at the slow corner is limited to 600 ps and the skew
+over all registers of both levels to 100 ps. The budget is 300 ps from the
+port to a slice clock pin and 250 ps inside the slice, which leaves 50 ps of
+margin. Both figures are measured on the flat design at all corners, because
+the sign-off of each level sees only the registers of that level.
+
+4.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
+active low, asserted asynchronously and released through two-flop
+synchronizers in ``sgu_top``. The slices receive the synchronized core reset
+on their ``rst_n`` pin through buffers only. The minimum lengths are:
+
+* ``rst_n``: at least eight ``clk`` cycles and at least four ``pclk`` cycles
+  (40 ns, which governs),
+* ``presetn``: at least eight ``pclk`` cycles (80 ns).
+
+Every register uses a synchronous reset, because the ASAP7 scan flops have no
+asynchronous reset. The clock-gate wrapper ORs the synchronized reset of its
+domain into the enable, so that gated registers are clocked while the reset
+is asserted. The eight-cycle minimum lets the reset pass the synchronizer
+and reach all such registers. The four-cycle ``pclk`` minimum on ``rst_n``
+lets the APB side see a core reset that would otherwise fall between two
+``pclk`` edges. The effect of a reset of one domain alone is specified in the
+Berberis-SGU interface specification, section 2.
+
+4.3 Modes
+---------
+
+In the functional mode ``scan_en`` and ``scan_mode`` are 0. In the shift mode
+both are 1, and ``scan_mode`` bypasses the reset synchronizers so that the
+reset pins act directly during test.
+
+5. Scan
+=======
+
+Scan is full and muxed. The functional registers are SDFH cells, which has
+only a QN output, so each stage of a chain inverts. Clock gates are
+``ICGx1`` cells behind the clock-gate wrapper, with ``scan_en`` on the test
+enable, so gated registers shift. The flops of the reset synchronizers have
+an asynchronous reset and are not scanned. No chain
+mixes clocks or ends on a synchronizer's first stage. The table gives the 20
+chains at the top ports.
+
+===================  ======  ======  =========================================
+Scan bits            Clock   Level   Chains
+===================  ======  ======  =========================================
+4k+3 to 4k           clk     slice   four chains of slice k, through its
+                                     ``scan_in[3:0]`` and ``scan_out[3:0]``
+18 to 16             clk     top     three chains of the top's own logic
+19                   pclk    top     one chain of the APB domain
+===================  ======  ======  =========================================
+
+``scan_en`` reaches the slices as a buffer tree without registers. The
+chains shift at 100 MHz.
+
+6. Floorplan
+============
+
+6.1 Slice
+---------
+
+The slice core area follows from the utilization target of 54%, counted as
+cells, taps and macros over the core. The five macros measure 8.36 x 33.6 um
+each (1,405 um2 together). The planned 21,000 cells at an average of about
+0.13 um2 give about 2,800 um2 (an estimate until the first synthesis). The
+core therefore needs (2,800 + 1,405) / 0.54, about 7,800 um2. The outline is
+72 x 108 um (7,776 um2), which is 400 rows of 0.27 um. The height is set by
+the west macro column, in which three macros take 100.8 um, leaving 7.2 um
+for keep-outs.
+
+The macros stand in two columns against the west and east edges, with their
+pins facing the centre. The table gives the placement.
+
+=========  ===========  =================================================
+Column     Orientation  Macros, north to south
+=========  ===========  =================================================
+West       MY           value bank 0 low, value bank 1 low, index buffer
+East       R0           value bank 0 high, value bank 1 high
+=========  ===========  =================================================
+
+The two columns take 16.7 um of the width and leave about 55 um of logic
+between them. The index request and return logic sits at the south edge by
+the memory pins. Expansion, run merge and the tracker sit in the middle, and
+the write and drain logic sits between the value banks, with the head
+register close to the north edge. The value-buffer read is registered right
+after the bank mux, between the two columns.
+
+The table gives the slice pins by edge.
+
+======  =========================================================  =====
+Edge    Pins                                                       Count
+======  =========================================================  =====
+North   ``clk`` (middle), ``work_*``, ``head_*``, ``cfg_*``,         293
+        ``stat_*``
+South   ``idx_*``, ``val_*``                                         322
+======  =========================================================  =====
+
+The remaining pins (``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``) are
+placed where their top-level nets are shortest. The 322 south pins in 72 um
+give a pitch of about 0.22 um, between four and five M5 tracks.
+
+6.2 Top
+-------
+
+The top outline is about 330 x 165 um, close to 2:1. The slices stand in a
+row against the south edge, slice 0 westmost, each above its memory pins.
+The four slices take 4 x 72 = 288 um. Three plain channels of at most 12 um
+take at most 36 um, so a width of 330 um leaves at least 6 um for the two
+ends. The height is the slice height of 108 um plus a strip of about 55 um
+across the north for the top logic, which leaves about 2 um at the south
+edge.
+
+The top's own logic is about 2,100 um2 of cells at the slice's average cell
+size, and the two row-pointer macros (16.72 x 42 um) add 1,405 um2. This is
+about a fifth of the north strip. The strip depth is set by the 42 um macros
+and by the crossbar wiring rather than by area. The row-pointer banks sit at
+the north-west by the descriptor and row-pointer pins. The APB block sits at
+the west edge, each slice head above its slice, and the crossbar and lane
+registers under the lane pins.
+
+The worst crossbar path runs from the head of slice 3 to the lane 0 register
+(or from slice 0 to lane 7), about 207 um across and 45 um up.
+
+The table gives the top pins by edge.
+
+======  ==============================================================  =====
+Edge    Pins                                                            Count
+======  ==============================================================  =====
+North   ``clk`` and ``rst_n`` at the west corner, descriptor and row     799
+        pointers in the west quarter, lanes in the middle half with
+        lane 0 westmost
+West    APB, scan                                                       129
+South   ``idx_*`` and ``val_*`` of each slice, under that slice         1,288
+======  ==============================================================  =====
+
+The 536 lane pins in the middle half (165 um) and the 261 descriptor and
+row-pointer pins in the west quarter both have a pitch of about 0.3 um.
+
+7. Power
+========
+
+The slice routes signals and power on M1 to M6 and has its power pins on M6.
+The top routes signals on M1 to M7 and carries its grid on M8 and M9, joined
+down to the slice straps. The static IR drop limit of 3% per rail is shared
+as 1.5% in the slice and 1.5% in the top, because the drops of the two levels
+add. At the slow corner supply of 0.63 V, 1.5% is about 9.5 mV.
+
+The IR drop analysis takes each macro at a fixed power. The table gives the
+figures.
+
+======================  ========  ======  ==========
+Macro                   Power     Count   Total
+======================  ========  ======  ==========
+``fakeregfile_128x64``  2.5 mW    20      50 mW
+``fakeram_256x64``      3.5 mW    2       7 mW
+======================  ========  ======  ==========
+
+Each slice therefore carries 12.5 mW of macro power. The cell power is taken
+from the activity of the sustained workload run.
+
+8. Timing
+=========
+
+8.1 Port budgets
+----------------
+
+The external delays are counted from the mean clock arrival at the port
+registers, so the insertion delay does not consume them. The setup
+uncertainty is 30 ps and the hold uncertainty 8 ps at both levels. The table
+gives the external delay of each top interface and the time left inside the
+top for the path to or from its register.
+
+================================  ==========  ===========
+Interface                         External    Inside
+================================  ==========  ===========
+Descriptor, row pointers (in)     410 ps      469 ps
+Lanes (out)                       455 ps      424 ps
+Index and value ports (each way)  365 ps      514 ps
+APB (each way)                    4 ns        5.97 ns
+================================  ==========  ===========
+
+The memory ports pass through the top on buffers only. The time inside is
+shared between the top's short wire and the slice's path to or from its
+register. The slice registers its ``work_``, ``idx_`` and ``val_`` inputs
+and drives ``head_``, ``idx_`` and ``val_`` from registers. The top drives
+``work_`` from registers and takes ``head_`` straight into the crossbar.
+``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` and the static
+``cfg_`` bus are not registered at the slice boundary.
+
+8.2 Known risks
+---------------
+
+The table gives each known timing risk and its answer.
+
+=============================  ==============================================
+Risk                           Answer
+=============================  ==============================================
+The value-buffer read carries  The read is registered right after the bank
+the bank mux and the wire to   mux, between the bank columns. With a 10%
+the far bank in one cycle,     derate on the typical-only macro the access is
+218 ps of which is access.     240 ps, leaving 909 - 30 - 240 = 639 ps for the
+                               address launch, the mux, the wire and setup
+                               (an estimate).
+Run detection has one cycle    The previous index plus one is precomputed, so
+to extend the open burst, and  the decision is an equality compare.
+issue cannot be deepened.
+The crossbar spreads 512 bits  The path of about 250 um (section 6.2) runs
+over the full width.           from the ``head_`` register through the FIFO
+                               bypass and the 4:1 mux to the lane register,
+                               buffered on the upper layers.
+The clock must reach the far   The trunk runs on M5 and M6 with large
+slice within the insertion     buffers, within the 300 ps of section 4.1.
+limit.
+=============================  ==============================================
+
+SLVT cells are limited to 32% of the cells of each level. The first timing
+target is slow-corner setup at placement within 45 ps (5%) of the period,
+with scan flops, clock gates, 5% OCV and the uncertainty in.
+
+9. Verification plan
+====================
+
+9.1 Testbench
+-------------
+
+The self-checking testbench of ``sgu_top`` is written from the Berberis-SGU
+interface specification by an engineer who does not write the RTL. It
+compares each lane element, with ``lane_last``, against a reference model in
+order on each lane, and checks all register reads. It runs in Verilator and
+in the four-state simulator, in at most twelve runs that take under 40 s
+together. The table lists the runs (``+test=`` argument) and what each
+covers.
+
+============  ================================================================
+Run           Coverage
+============  ================================================================
+workload      sustained run, elements a cycle and slot-read latency
+              (section 9.2)
+scattered     scattered indices of both parities and odd-length runs at
+              every offset, held to the scattered rate
+offset2       sequential indices equal to element number plus 2, at a value
+              latency of about 2T, held to its rate
+rows          rows of exactly eight elements for rate, then rows of zero and
+              one element
+mixed         runs and scattered indices of random parity, held to the rate
+              that the model derives from the beat count of section 2.5
+backpressure  random ``lane_ready`` on each lane and random request ready
+memory        reordered and late returns, beats of several tags interleaved,
+              tight credits, and a far end that leaves reset after the unit
+errors        illegal descriptor, short and long pointer streams and a
+              decreasing pointer, each followed by a legal descriptor, with
+              ``ERROR`` read over APB
+apb           every register, reset values, strobes, write-one-to-clear,
+              errors on unmapped addresses, counters against the testbench's
+              count, access during a core reset, and a core reset of four
+              ``pclk`` cycles while a counter read waits
+core_reset    core reset alone in mid-traffic with tags outstanding, then a
+              full descriptor, with a descriptor and an APB access in the
+              first cycle after the release
+apb_reset     APB reset alone in mid-traffic, with an APB access in the first
+              cycle after the release
+============  ================================================================
+
+9.2 Sustained workload
+----------------------
+
+The workload run uses sequential, line-aligned indices (index equal to
+element number), rows of at least 16 elements, lanes that are always ready
+and a fixed value latency below 4T. Over a steady window of at least 2,000
+cycles it reports ``FIGURE elements_per_cycle``, which must be at least
+7.95. It also reports ``FIGURE slot_read_cycles``, the worst interval of
+section 2.4 over the run, which must be at most 6. Its activity is used for
+the power analysis.
+
+9.3 Protocol models
+-------------------
+
+The tag, credit and slot rules of the memory ports are model-checked in
+Murphi (``make model``, outside CI), at the smallest size at which requests
+collide. The messages model covers tagged value requests, credited returns
+through a return buffer of depth 4, interleaved beats, tag reuse and a core
+reset, and treats a message that a state does not expect as an error. The
+pipeline model follows the slice cycle by cycle with its tracker, slot and
+head-credit tables and only the stalls and bypasses of section 2.3. Together
+they check that a tag has one owner, that each element lands in its slot
+half exactly once, that no slot is read early or reallocated before it is
+drained, and that nothing deadlocks. Each model keeps a switch for a faulty
+variant (the former credit scheme, a tracker entry without address bit 3)
+that must make it fail.
+
+9.4 Implementation checks
+-------------------------
+
+The sign-off command checks the testbench on the RTL and the netlists,
+coverage, mutants, equivalence, clock-domain crossings, timing in both modes
+at the slow and fast corners with extracted parasitics, the port budgets,
+the electrical limits, the layout, static IR drop, DRC and LVS. The project's
+scripts cover the rest:
+
+* a scan shift simulation through every chain at both levels,
+* a four-state simulation in which no control output is unknown after reset,
+* flat timing across the hierarchy, with the insertion delay and skew of
+  section 4.1,
+* the floorplan and scan targets (utilization, keep-outs, pin sides, macro
+  orientation, chains, routing layers) and the SLVT share.
+
+10. Status
+==========
+
+RTL freeze has not been declared. The outline joins the locked limits, and
+coverage joins the checks, at RTL freeze. No sign-off figure is reported in
+this document yet.
