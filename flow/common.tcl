@@ -1,0 +1,239 @@
+# ==============================================================================
+# common.tcl
+# Libraries, checkpoints and checks for every stage
+# ==============================================================================
+
+set design    $::env(DESIGN)
+set build_dir $::env(BUILD_DIR)
+set flow_dir  [file dirname [file normalize [info script]]]
+set platform  $::env(FLOW_HOME)/platforms/asap7
+set corner    [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+
+set_thread_count $::env(THREADS)
+source $flow_dir/$design.tcl
+
+# ---- Libraries ---------------------------------------------------------------
+
+set cell_lefs {}
+set cell_libs {}
+foreach vt {R L SL} {
+  lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  foreach group {AO_*_211120.lib.gz INVBUF_*_220122.lib.gz OA_*_211120.lib.gz
+                 SEQ_*_220123.lib SIMPLE_*_211120.lib.gz} {
+    set name asap7sc7p5t_[string map [list * ${vt}VT_${corner}_nldm] $group]
+    lappend cell_libs $platform/lib/NLDM/$name
+  }
+}
+
+foreach lib $cell_libs {
+  read_liberty $lib
+}
+foreach macro $macro_masters {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+foreach block $block_masters {
+  read_liberty $::env(VIEWS_DIR)/${block}_$corner.lib
+}
+
+# ---- Design ------------------------------------------------------------------
+
+# Only the first stage reads the netlist; the others open the checkpoint
+# of the stage before them.
+proc open_netlist {netlist} {
+  global platform cell_lefs macro_masters block_masters design
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach macro $macro_masters {
+    read_lef $platform/lef/$macro.lef
+  }
+  foreach block $block_masters {
+    read_lef $::env(VIEWS_DIR)/$block.lef
+  }
+  read_verilog $netlist
+  link_design $design
+}
+
+proc open_stage {stage} {
+  global build_dir design
+  read_db $build_dir/$stage/$design.odb
+}
+
+# The netlist leaves out cells with supply pins alone (taps), which have no
+# logic view for simulation or the equivalence check.
+proc save_stage {stage} {
+  global build_dir design
+  file mkdir $build_dir/$stage
+  global_connect
+  write_db  $build_dir/$stage/$design.odb
+  write_def $build_dir/$stage/$design.def
+
+  set supply_only {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set signals 0
+      foreach pin [$master getMTerms] {
+        if {[$pin getSigType] ni {POWER GROUND}} {
+          incr signals
+        }
+      }
+      if {$signals == 0} {
+        lappend supply_only [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $supply_only $build_dir/$stage/$design.v
+}
+
+proc setup_design {{sdc ""}} {
+  global platform
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* SDFL*_ASAP7*
+                DHL*_ASAP7* DLL*_ASAP7*}
+  source $platform/setRC.tcl
+
+  # The platform gives M8 and M9 no resistance, which stops the power grid
+  # analysis; these are the extraction rules' values.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  read_constraints [expr {$sdc eq "" ? $::env(SDC_FILE) : $sdc}]
+}
+
+# ---- Checks ------------------------------------------------------------------
+
+# A constraint that matches nothing only warns in the timer, so every
+# warning while reading the SDC stops the stage.
+proc read_constraints {sdc} {
+  tee -variable ::sdc_messages [list read_sdc $sdc]
+  if {[regexp -line {^(\[WARNING|Warning)} $::sdc_messages]} {
+    error "the constraints in $sdc gave warnings"
+  }
+}
+
+# Asynchronous resets have a maximum delay and no input delay, so that
+# check is left out.
+proc check_constraints {} {
+  tee -variable ::setup_messages {
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock \
+      -loops -generated_clocks
+  }
+  if {[regexp -line {^Warning:} $::setup_messages]} {
+    error "check_setup found unconstrained or unclocked paths"
+  }
+}
+
+# A guide keeps the cells whose names start with a prefix inside a box of
+# the core, given in microns.
+proc guide {name prefix box} {
+  set block  [ord::get_db_block]
+  set units  [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  lassign [lmap value $box {expr {round($value * $units)}}] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    set plain [string map {\\ {}} [$inst getName]]
+    if {[string equal -length [string length $prefix] $prefix $plain]
+        && ![[$inst getMaster] isBlock]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "guide $name: no cell starts with $prefix"
+  }
+  puts [format "guide %-10s %5d cells in %s" $name $members $box]
+}
+
+proc macro_instances {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}
+
+proc check_macros {} {
+  set block  [ord::get_db_block]
+  set core   [$block getCoreArea]
+  set grid   [[[ord::get_db] getTech] getManufacturingGrid]
+  set macros [macro_instances]
+  set faults 0
+  foreach inst $macros {
+    set name [$inst getName]
+    set box  [$inst getBBox]
+    if {![$inst isFixed]} {
+      puts "macro $name is not fixed"
+      incr faults
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "macro $name lies outside the core"
+      incr faults
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      puts "macro $name is off the manufacturing grid"
+      incr faults
+    }
+  }
+  foreach first $macros {
+    set a [$first getBBox]
+    foreach second [lrange $macros [expr {[lsearch $macros $first] + 1}] end] {
+      set b [$second getBBox]
+      if {[$a xMax] > [$b xMin] && [$b xMax] > [$a xMin]
+          && [$a yMax] > [$b yMin] && [$b yMax] > [$a yMin]} {
+        puts "macros [$first getName] and [$second getName] overlap"
+        incr faults
+      }
+    }
+  }
+  if {$faults} {
+    error "$faults illegal macro placements"
+  }
+  puts "macros: [llength $macros] placed legally"
+}
+
+proc check_supplies {args} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      check_power_grid -net [$net getName] {*}$args
+    }
+  }
+}
+
+# ---- Reports -----------------------------------------------------------------
+
+proc report_stage {stage} {
+  global build_dir
+  set report $build_dir/$stage/timing.rpt
+  file delete $report
+  estimate_parasitics -placement
+  foreach command {
+    report_design_area
+    {report_worst_slack -max -digits 1}
+    {report_tns -max -digits 1}
+    {report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1}
+    {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  } {
+    tee -file $report -append $command
+  }
+
+  set counts [dict create R 0 L 0 SL 0]
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt]} {
+      dict incr counts $vt
+      incr total
+    }
+  }
+  set summary [open $report a]
+  dict for {vt count} $counts {
+    puts $summary [format "cells %-2s %6d  %5.1f %%" $vt $count [expr {100.0 * $count / max($total, 1)}]]
+  }
+  close $summary
+}

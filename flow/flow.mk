@@ -1,0 +1,116 @@
+# ==============================================================================
+# flow.mk
+# Layout stages from floorplan to detailed placement
+# ==============================================================================
+
+BUILD       ?= build
+PNR_THREADS ?= 4
+OPENROAD    ?= openroad
+CORNER      ?= SS
+
+LAYOUT_STAGES := 2_floorplan 3_power_grid 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place
+
+script_2_floorplan    := floorplan
+script_3_power_grid   := power_grid
+script_4_scan_swap    := scan_swap
+script_5_global_place := global_place
+script_6_scan_stitch  := scan_stitch
+script_7_detail_place := detail_place
+
+previous_3_power_grid   := 2_floorplan
+previous_4_scan_swap    := 3_power_grid
+previous_5_global_place := 4_scan_swap
+previous_6_scan_stitch  := 5_global_place
+previous_7_detail_place := 6_scan_stitch
+
+# ---- Inputs of each level ----------------------------------------------------
+
+NETLIST_sgu_slice ?= $(BUILD)/sgu_slice/1_synth/sgu_slice.v
+NETLIST_sgu_top   ?= $(BUILD)/sgu_top/1_synth/sgu_top.v
+SDC_sgu_slice     ?= constraints/sgu_slice_func.sdc
+SDC_sgu_top       ?= constraints/sgu_top_func.sdc
+
+SLICE_VIEWS     := $(BUILD)/sgu_slice/views
+SLICE_VIEW_LEF  := $(SLICE_VIEWS)/sgu_slice.lef
+SLICE_VIEW_LIB  := $(SLICE_VIEWS)/sgu_slice_$(CORNER).lib
+VIEWS_sgu_slice :=
+VIEWS_sgu_top   := $(SLICE_VIEW_LEF) $(SLICE_VIEW_LIB)
+
+checkpoint = $(BUILD)/$(1)/$(2)/$(1).odb
+stage_env  = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(NETLIST_$(1)) \
+             SDC_FILE=$(SDC_$(1)) VIEWS_DIR=$(SLICE_VIEWS) THREADS=$(PNR_THREADS) CORNER=$(CORNER)
+
+# ---- Stage rules -------------------------------------------------------------
+
+# A stage reruns when the content of its inputs changes, through the same
+# stamps as synthesis. A failed stage leaves its log and no checkpoint, and
+# the log's tail is shown.
+stage_input = $(if $(previous_$(2)),$(call checkpoint,$(1),$(previous_$(2))),$(NETLIST_$(1)))
+
+define layout_stage
+$(BUILD)/$(1)/$(2)/inputs.sha: $(call stage_input,$(1),$(2)) flow/$(script_$(2)).tcl \
+    flow/common.tcl flow/$(1).tcl $(SDC_$(1)) $(VIEWS_$(1)) FORCE
+	$$(call update_stamp,$(1) $(2) $(CORNER))
+
+$(call checkpoint,$(1),$(2)): $(BUILD)/$(1)/$(2)/inputs.sha
+	@rm -f $$@
+	@echo "layout $(1) $(2)"
+	@$(stage_env) $(PNR) flow/$(script_$(2)).tcl > $(BUILD)/$(1)/$(2)/$(script_$(2)).log 2>&1 \
+	  || { tail -n 40 $(BUILD)/$(1)/$(2)/$(script_$(2)).log; rm -f $$@; exit 1; }
+	@if [ -f $(BUILD)/$(1)/$(2)/timing.rpt ]; then sed -n '1,3p' $(BUILD)/$(1)/$(2)/timing.rpt; fi
+endef
+
+$(foreach level,sgu_slice sgu_top,$(foreach stage,$(LAYOUT_STAGES),\
+  $(eval $(call layout_stage,$(level),$(stage)))))
+
+# Each corner's timing view is written in a session of its own, because with
+# several corners loaded every view takes the slow clock to output.
+$(SLICE_VIEWS)/inputs_%.sha: $(call checkpoint,sgu_slice,7_detail_place) flow/abstract.tcl \
+    flow/common.tcl flow/sgu_slice.tcl $(SDC_sgu_slice) FORCE
+	$(call update_stamp,$*)
+
+.PRECIOUS: $(SLICE_VIEWS)/inputs_%.sha
+
+$(SLICE_VIEWS)/sgu_slice_%.lib: $(SLICE_VIEWS)/inputs_%.sha
+	@echo "views sgu_slice $*"
+	@$(call stage_env,sgu_slice) CORNER=$* $(PNR) flow/abstract.tcl > $(SLICE_VIEWS)/abstract_$*.log 2>&1 \
+	  || { tail -n 40 $(SLICE_VIEWS)/abstract_$*.log; rm -f $@; exit 1; }
+
+$(SLICE_VIEW_LEF): $(SLICE_VIEWS)/sgu_slice_SS.lib
+
+# ---- Pictures ----------------------------------------------------------------
+
+picture = $(BUILD)/$(1)/7_detail_place/$(1).png
+
+$(call picture,sgu_slice): $(call checkpoint,sgu_slice,7_detail_place) flow/picture.tcl
+	DEF_FILE=$(BUILD)/sgu_slice/7_detail_place/sgu_slice.def IMAGE_FILE=$@ \
+	MACRO_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef" \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(@:.png=_picture.log) 2>&1
+
+$(call picture,sgu_top): $(call checkpoint,sgu_top,7_detail_place) flow/picture.tcl
+	DEF_FILE=$(BUILD)/sgu_top/7_detail_place/sgu_top.def IMAGE_FILE=$@ \
+	MACRO_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(SLICE_VIEW_LEF)" \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(@:.png=_picture.log) 2>&1
+
+# ---- Targets -----------------------------------------------------------------
+
+.PHONY: floorplan-slice floorplan-top power-grid-slice power-grid-top \
+        scan-swap-slice scan-swap-top global-place-slice global-place-top \
+        scan-stitch-slice scan-stitch-top place-slice place-top \
+        views-slice picture-slice picture-top
+
+floorplan-slice:    $(call checkpoint,sgu_slice,2_floorplan)
+floorplan-top:      $(call checkpoint,sgu_top,2_floorplan)
+power-grid-slice:   $(call checkpoint,sgu_slice,3_power_grid)
+power-grid-top:     $(call checkpoint,sgu_top,3_power_grid)
+scan-swap-slice:    $(call checkpoint,sgu_slice,4_scan_swap)
+scan-swap-top:      $(call checkpoint,sgu_top,4_scan_swap)
+global-place-slice: $(call checkpoint,sgu_slice,5_global_place)
+global-place-top:   $(call checkpoint,sgu_top,5_global_place)
+scan-stitch-slice:  $(call checkpoint,sgu_slice,6_scan_stitch)
+scan-stitch-top:    $(call checkpoint,sgu_top,6_scan_stitch)
+place-slice:        $(call checkpoint,sgu_slice,7_detail_place)
+place-top:          $(call checkpoint,sgu_top,7_detail_place)
+views-slice:        $(foreach corner,SS TT FF,$(SLICE_VIEWS)/sgu_slice_$(corner).lib)
+picture-slice:      $(call picture,sgu_slice)
+picture-top:        $(call picture,sgu_top)

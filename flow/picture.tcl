@@ -1,0 +1,17 @@
+# ==============================================================================
+# picture.tcl
+# Layout picture of a placed level
+# ==============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef [split $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+save_image -width 1600 $::env(IMAGE_FILE)

@@ -1,0 +1,234 @@
+# ==============================================================================
+# sgu_top.tcl
+# Layout settings of the top with four slices
+# ==============================================================================
+
+set macro_masters {fakeram_256x64}
+set block_masters {sgu_slice}
+
+# ---- Floorplan ---------------------------------------------------------------
+
+# The slices sit in a row along the south edge, slice 0 westmost, with plain
+# channels between them; the top logic fills a strip across the north.
+# Channels hold no rows, so no cell lands there untapped. A few rows under
+# the slices take the buffers of the memory port pins, which would otherwise
+# be placed in the north strip and routed back down through the channels.
+set core_margin    2.16
+set track_grid     {0.432 2.16}
+set slice_channel  10.8
+set strip_height   55.0
+set buffer_rows    4.32
+set macro_halo     {2.16 1.08}
+set row_min_width  14.0
+set tap_distance   25.0
+
+# The row-pointer banks stand against the north edge in the west quarter,
+# pins east towards the walker, with a channel of rows between them. The
+# strip west of them is left to the APB block.
+set ram_west     21.6
+set ram_channel  16.2
+set ram_orient   MY
+
+# Each lane's crossbar and output register keep in a band under that lane's
+# pins. Cells outside a guide are kept out of it, so the band is narrow.
+set lane_prefix  {g_lane[%d].}
+set lane_band    15.0
+
+# ---- Layers ------------------------------------------------------------------
+
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+set pin_layers         {M4 M5}
+set supply_pin_layers  {M9}
+
+# ---- Pins --------------------------------------------------------------------
+
+# North edge stretches are shares of the die width, and the lanes split their
+# stretch in eight, lane 0 west. The west pins take the edge beside the strip.
+set clock_pin      clk
+set clock_share    0.01
+set corner_pins    {rst_n}
+set corner_share   {0.0 0.03}
+set input_pins     {desc_* rowptr_*}
+set input_share    {0.03 0.25}
+set lane_pins      {lane_valid lane_ready lane_last lane_data}
+set lane_share     {0.25 0.75}
+set west_pins      {pclk presetn apb_* scan_*}
+set slice_pins     {idx_* val_*}
+
+# ---- Power grid --------------------------------------------------------------
+
+# The strip's cells take the slices' own strap pattern on M5 and M6. The top
+# mesh runs on M8 and M9, and M9 drops onto the M6 straps of the strip and
+# onto the slices' M6 pins. Via cuts get a wider pitch than the default,
+# which breaks the V6 and V8 spacing rules.
+# layer  width  spacing  pitch  offset
+set grid_straps {
+  M5     0.120  0.072    5.4    0.300
+  M6     0.288  0.096    5.4    0.513
+  M8     1.600  1.600    21.6   2.0
+  M9     1.600  1.600    21.6   2.0
+}
+set grid_connects {
+  {M1 M2} {M2 M5} {M5 M6}
+  {M6 M9 -cut_pitch 0.114}
+  {M8 M9 -cut_pitch 0.114}
+}
+set macro_grids {
+  fakeram_256x64 {{M4 M5}}
+  sgu_slice      {{M6 M9 -cut_pitch 0.114}}
+}
+
+# ---- Placement and scan ------------------------------------------------------
+
+set place_density 0.55
+set scan_chains {
+  clk  {16 17 18}
+  pclk {19}
+}
+set scan_edge west
+
+# ---- Level procedures --------------------------------------------------------
+
+proc slice_instances {} {
+  set slices {}
+  foreach inst [macro_instances] {
+    if {[[$inst getMaster] getName] eq "sgu_slice"} {
+      regexp {(\d+)\D*$} [$inst getName] -> number
+      lappend slices [list $number $inst]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $slices] {lindex $entry 1}]
+}
+
+proc slice_pitch {} {
+  global slice_channel track_grid
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set width [expr {[[[ord::get_db] findMaster sgu_slice] getWidth] / double($units)}]
+  set grid  [lindex $track_grid 0]
+  return [expr {ceil(($width + $slice_channel) / $grid - 1e-6) * $grid}]
+}
+
+proc core_size {} {
+  global strip_height buffer_rows
+  set units  [[ord::get_db_block] getDbUnitsPerMicron]
+  set slice  [[ord::get_db] findMaster sgu_slice]
+  set count  [llength [slice_instances]]
+  set width  [expr {($count - 1) * [slice_pitch] + [$slice getWidth] / double($units)}]
+  set height [expr {$buffer_rows + [$slice getHeight] / double($units) + $strip_height}]
+  puts [format "core sizing: %d slices at a pitch of %.3f um" $count [slice_pitch]]
+  return [list $width $height]
+}
+
+proc place_macros {} {
+  global ram_west ram_channel ram_orient macro_masters buffer_rows
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set left  [expr {[$core xMin] / double($units)}]
+  set top   [expr {[$core yMax] / double($units)}]
+  set x     [expr {$left}]
+  set y     [expr {[$core yMin] / double($units) + $buffer_rows}]
+  foreach inst [slice_instances] {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+    $inst setPlacementStatus FIRM
+    puts [format "slice %-24s R0 at %.3f %.3f" [$inst getName] $x $y]
+    set x [expr {$x + [slice_pitch]}]
+  }
+
+  set rams {}
+  foreach inst [macro_instances] {
+    if {[[$inst getMaster] getName] in $macro_masters} {
+      lappend rams [list [$inst getName] $inst]
+    }
+  }
+  set x [expr {$left + $ram_west}]
+  foreach entry [lsort -index 0 $rams] {
+    set inst   [lindex $entry 1]
+    set width  [expr {[[$inst getMaster] getWidth] / double($units)}]
+    set height [expr {[[$inst getMaster] getHeight] / double($units)}]
+    set y [expr {floor(($top - $height) / 0.048) * 0.048}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $ram_orient -exact
+    $inst setPlacementStatus FIRM
+    puts [format "macro %-24s %s at %.3f %.3f" [$inst getName] $ram_orient $x $y]
+    set x [expr {ceil(($x + $width + $ram_channel) / 0.054) * 0.054}]
+  }
+}
+
+proc guide_regions {} {
+  global lane_prefix lane_band lane_share
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set width [expr {[[$block getDieArea] xMax] / double($units)}]
+  set top   [expr {[[$block getCoreArea] yMax] / double($units)}]
+  lassign $lane_share from to
+  set step [expr {($to - $from) * $width / 8}]
+  for {set lane 0} {$lane < 8} {incr lane} {
+    set start [expr {$from * $width + $lane * $step}]
+    guide lane$lane [format $lane_prefix $lane] \
+      [list $start [expr {$top - $lane_band}] [expr {$start + $step}] $top]
+  }
+}
+
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_name $port]
+  }
+  return $names
+}
+
+proc constrain_pins {} {
+  global clock_pin clock_share corner_pins corner_share input_pins input_share
+  global lane_pins lane_share west_pins slice_pins pin_layers
+  set block  [ord::get_db_block]
+  set units  [$block getDbUnitsPerMicron]
+  set width  [expr {[[$block getDieArea] xMax] / double($units)}]
+  set height [expr {[[$block getDieArea] yMax] / double($units)}]
+
+  place_pin -pin_name $clock_pin -layer [lindex $pin_layers 1] \
+    -location [list [expr {$clock_share * $width}] $height] -force_to_die_boundary
+  lassign $corner_share from to
+  set_io_pin_constraint -pin_names [port_names $corner_pins] \
+    -region top:[expr {$from * $width}]-[expr {$to * $width}]
+  lassign $input_share from to
+  set_io_pin_constraint -pin_names [port_names $input_pins] \
+    -region top:[expr {$from * $width}]-[expr {$to * $width}]
+
+  lassign $lane_share from to
+  set step [expr {($to - $from) * $width / 8}]
+  for {set lane 0} {$lane < 8} {incr lane} {
+    set names {}
+    foreach name $lane_pins {
+      set bits [llength [get_ports $name\[*\]]]
+      set per_lane [expr {$bits / 8}]
+      for {set bit [expr {$lane * $per_lane}]} {$bit < ($lane + 1) * $per_lane} {incr bit} {
+        lappend names $name\[$bit\]
+      }
+    }
+    set start [expr {$from * $width + $lane * $step}]
+    set_io_pin_constraint -pin_names $names -region top:$start-[expr {$start + $step}]
+  }
+
+  set slices [slice_instances]
+  set strip  [[[lindex $slices 0] getBBox] yMax]
+  set_io_pin_constraint -pin_names [port_names $west_pins] \
+    -region left:[expr {$strip / double($units) + 2.0}]-[expr {$height - 2.0}]
+
+  # Each slice's memory port pins stand right below the same pins of that
+  # slice, so the top wires them straight down.
+  set count [llength $slices]
+  foreach port [get_ports $slice_pins] {
+    set name [get_name $port]
+    if {![regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
+      error "port $name is not a per-slice bus"
+    }
+    set per_slice [expr {[llength [get_ports $bus\[*\]]] / $count}]
+    set inst [lindex $slices [expr {$bit / $per_slice}]]
+    set pin  [expr {$per_slice == 1 ? $bus : "$bus\[[expr {$bit % $per_slice}]\]"}]
+    set box  [[$inst findITerm $pin] getBBox]
+    set x    [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    place_pin -pin_name $name -layer [lindex $pin_layers 1] -location [list $x 0] \
+      -force_to_die_boundary
+  }
+}
