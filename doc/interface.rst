@@ -314,7 +314,7 @@ Port                  Dir    Width  Description
 ``head_last``         out    2      row-end bits of the slot
 ``head_credit``       in     4      one head FIFO entry freed, bit j for position j
 ``stat_idle``         out    1      no group queued, in flight or buffered
-``stat_error``        out    1      sticky protocol error, cleared by reset
+``stat_error``        out    1      one-cycle pulse for each dropped return beat
 ====================  =====  =====  ==============================================================
 
 Groups are dealt to the slices in turn: within a descriptor, group g goes to

@@ -1,6 +1,6 @@
 // =============================================================================
 // sgu_status.sv
-// Slice idle and sticky protocol error flags
+// Slice idle flag and protocol error pulse
 // =============================================================================
 
 module sgu_status #(
@@ -29,7 +29,7 @@ module sgu_status #(
       error_q <= 1'b0;
     end else begin
       idle_q  <= (unit_busy == '0) && !work_accept;
-      error_q <= error_q || index_error || value_error;
+      error_q <= index_error || value_error;
     end
   end
 

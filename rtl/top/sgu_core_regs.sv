@@ -39,7 +39,6 @@ module sgu_core_regs (
   logic [3:0]  error_set;
   logic [3:0]  error_clear;
   logic [11:0] error_row_q;
-  logic [3:0]  slice_error_q;
   logic [15:0] elements_low_q;
   logic [15:0] elements_high_q;
   logic        elements_carry_q;
@@ -83,19 +82,15 @@ module sgu_core_regs (
 
   // ---- Error register -------------------------------------------------------
 
-  // The slices hold stat_error until reset, so only a rising edge sets
-  // PROTOCOL, which keeps the bit clearable.
-  assign error_set   = {(slice_error & ~slice_error_q) != 4'd0, error_decreasing, error_count, error_bad_desc};
+  assign error_set   = {slice_error != 4'd0, error_decreasing, error_count, error_bad_desc};
   assign error_clear = (capture && (request_select == SELECT_ERROR)) ? request_clear : 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_q       <= '0;
       error_row_q   <= '0;
-      slice_error_q <= '0;
     end else begin
       error_q       <= (error_q & ~error_clear) | error_set;
-      slice_error_q <= slice_error;
       if (error_decreasing & !error_q[2])
         error_row_q <= error_row;
     end
