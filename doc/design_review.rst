@@ -9,8 +9,8 @@ The architecture was reviewed before design work. Each finding is a case worked 
 Rows R1 to R10 come from the first review and rows S1 to S3 from a second
 review of the memory-port reset and the pointer rules. Every fix is written
 into the Berberis-SGU specification or the Berberis-SGU interface
-specification. No covering run has been recorded yet, so each cover is
-marked planned. The table gives the findings.
+specification. The last column names the run that covers each finding
+and its result, or says that it is planned. The table gives the findings.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,8 @@ marked planned. The table gives the findings.
      - serious
      - Each tracker entry holds the half of its first element in the beat
        (address bit 3).
-     - Bench run scattered, Murphi pipeline model (planned)
+     - Bench run scattered (passes), Murphi pipeline model (passes; its
+       variant without address bit 3 fails)
    * - R2
      - With registers on both sides of the memory port and of ``head_``, a
        completing beat raises ``lane_valid`` at edge 7, or 8 with a spare
@@ -38,8 +39,8 @@ marked planned. The table gives the findings.
      - The top wires its memory ports to the slice pins through buffers
        only, the head FIFO is bypassed when empty and no spare stage is
        added, for five edges.
-     - Bench run workload (``slot_read_cycles``), routed timing of ``head_``
-       to the lane registers (planned)
+     - Bench run workload (passes, ``slot_read_cycles`` 5), placed timing
+       of ``head_`` to the lane registers (run 02); routed timing planned
    * - R3
      - With indices equal to element number plus 2, every group spans two
        lines and needs two tags, so 48 tags hide 96 cycles. At 150 cycles of
@@ -47,7 +48,8 @@ marked planned. The table gives the findings.
      - serious
      - The hidden latency is stated by case (T, 2T, 4T), and the workload
        uses line-aligned indices at a latency within its range.
-     - Bench runs workload and offset2 (planned)
+     - Bench runs workload (8.0 a cycle) and offset2 (8.0 a cycle at 84
+       cycles of latency), both pass
    * - R4
      - Each beat wrote both single-port pointer banks at once, so the walker
        read two pointers in three cycles and rows of eight elements gave 5.3
@@ -55,14 +57,14 @@ marked planned. The table gives the findings.
      - moderate
      - The pointers of a beat are staged and written one a cycle into the
        bank not being read. The limit of one row a cycle is stated.
-     - Bench run rows (planned)
+     - Bench run rows (passes, 8.0 a cycle for rows of 8)
    * - R5
      - Indices 5 and 6 need the beats of 4 and 5 and of 6 and 7, so runs of
        two at random parity give about 5.3 elements a cycle, not 8.
      - moderate
      - The beat count ceil((m + i mod 2) / 2) and the rates that follow are
        stated.
-     - Bench run mixed (planned)
+     - Bench run mixed (passes, 5.8 a cycle against a stated 5.78)
    * - R6
      - A descriptor with a misaligned value base and 3 rows is refused, but
        its 4 pointers remain and put every later descriptor two pointers
@@ -71,7 +73,7 @@ marked planned. The table gives the findings.
      - The walker discards an illegal descriptor's pointers up to
        ``rowptr_last``, and a count that disagrees with ``rowptr_last`` is an
        error followed by resynchronization.
-     - Bench run errors (planned)
+     - Bench run errors (passes)
    * - R7
      - Tracker registers behind clock gates see no edge during a core reset
        with 30 tags outstanding, so their valid bits stay set, the slice
@@ -80,7 +82,8 @@ marked planned. The table gives the findings.
      - serious
      - The clock-gate wrapper ORs the synchronized reset into the enable,
        and each reset lasts at least eight cycles of its clock.
-     - Bench run core_reset, four-state simulation after reset (planned)
+     - Bench run core_reset (passes); four-state simulation after reset
+       planned
    * - R8
      - Counters in the ``pclk`` domain cannot follow the core. 16,000
        elements in 2,000 cycles span 182 ``pclk`` edges, and a one-cycle
@@ -89,7 +92,7 @@ marked planned. The table gives the findings.
      - Counters and sticky bits sit in the ``clk`` domain and are read
        through a handshake. An access during a core reset ends with
        ``apb_slverr``.
-     - Bench run apb (planned)
+     - Bench run apb (passes)
    * - R9
      - A boundary register on ``scan_en`` lies on a chain and shifts pattern
        data into the slice's scan enable, so all sixteen slice chains fail.
@@ -106,8 +109,8 @@ marked planned. The table gives the findings.
        the estimate because synthesis settings alone move the count by half.
        The floorplan is held by the 54% utilization and by the outline added
        at RTL freeze.
-     - Cell counts at first synthesis in the run table, utilization check
-       (planned)
+     - Cell counts at first synthesis (run 01), utilization check on the
+       placed slice (run 02, 55%)
    * - S1
      - The slice granted its initial credits when it left reset, and a far
        end that releases a cycle later loses them. With a return buffer of 4
@@ -118,8 +121,8 @@ marked planned. The table gives the findings.
      - The return buffer depth of 4 is published. The far end resets its
        credit count to it, and the slice grants credits only for beats
        taken.
-     - Bench run memory (far end leaves reset late), Murphi messages model
-       (planned)
+     - Bench run memory (passes at 8.0 a cycle with the far end 25 cycles
+       late), Murphi messages model (passes; its old-credit variants fail)
    * - S2
      - With pointers 0, 16, 8, 24, row 1 is an error and empty, and row 2
        from 8 to 24 deals group 1 a second time. The lanes hang or elements
@@ -127,7 +130,7 @@ marked planned. The table gives the findings.
      - serious
      - A pointer smaller than its predecessor is replaced by the
        predecessor for the following row too, so row 2 starts at 16.
-     - Bench run errors (planned)
+     - Bench run errors (passes)
    * - S3
      - A legal core reset of eight ``clk`` cycles plus the release lasts
        about 9.1 ns, under the 10 ns ``pclk`` period, so it can fall between
@@ -136,4 +139,65 @@ marked planned. The table gives the findings.
      - ``rst_n`` stays low for at least four ``pclk`` cycles. A waiting
        access to a ``clk`` register ends with ``apb_slverr`` and both halves
        of the handshake return to idle.
-     - Bench run apb (planned)
+     - Bench run apb (passes)
+
+2. Later findings
+=================
+
+Work after the review turned up the cases below. Each changes the design or
+its floorplan, or is a weakness that stays open. The table gives them in the
+same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - A stray value beat after software cleared ``ERROR.PROTOCOL`` was
+       never reported, because the slice held ``stat_error`` until reset and
+       the top set the bit on its rising edge only.
+     - moderate
+     - The slice pulses ``stat_error`` for every dropped beat and the top
+       sets the bit on each pulse.
+     - Bench run errors (failed before the fix, passes after)
+   * - L2
+     - Slice heads fenced above their slices send 2,048 head-to-lane wires
+       across the top strip. Setup fell to -137 ps and a quarter of the die
+       was over routing capacity.
+     - moderate
+     - The heads are placed beside the lanes, so only the 512 ``head_``
+       data wires cross the strip. The floorplan departs from the plan here.
+     - Layout runs 02 and 03
+   * - L3
+     - The 1,288 memory-port buffers of the top were placed in the north
+       strip, and their nets ran up a channel and back. Global routing
+       overflowed by about 82,000 tracks.
+     - moderate
+     - Four rows (4.32 um) under the slices take the buffers. The top grows
+       to 175 um against the planned 165 um.
+     - Layout runs 02 and 04
+   * - L4
+     - The slice synthesizes to 14,024 cells against the planned 21,000,
+       with TRACKER_ENTRIES already at its largest value of 48, and its cell
+       area of 3,747 um2 is above the planned 2,800 um2.
+     - none
+     - No logic is added. The core is sized from the netlist at 54%
+       utilization (74.3 x 110.2 um against the planned 72 x 108 um).
+     - Runs 01 and 02
+   * - L5
+     - The Murphi pipeline model lets an open burst issue in any cycle in
+       which no word arrives, while the RTL holds an open burst for the next
+       word of its own group. In the model, holding deadlocks, because the
+       model allocates a slot for each word.
+     - minor
+     - None in the RTL: the next word of a group does not wait on the value
+       path, since the group's index request was issued before its
+       expansion began. The model does not represent the RTL's rule, which
+       stays an open weakness of the model.
+     - Bench runs workload, mixed and random; Murphi ``BURST_WAITS`` variant
+

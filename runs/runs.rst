@@ -1,0 +1,29 @@
+=================
+Berberis-SGU runs
+=================
+
+1. Run table
+============
+
+Every run that decided something is listed, failed ones too. Times are at
+the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps of setup
+uncertainty. Placement figures use placement parasitics and ideal clocks, so
+hold is not judged before the clock tree. Overflow is the router's estimate
+after detailed placement. Area is the standard-cell area of the netlist or
+the placed core.
+
+The table gives each run with the stage it reached.
+
+=====  ===========  =============  =========  ========  ======  ==========  ===  ==================================
+Run    Level        Stage          WNS (ps)   TNS (ps)  Hold    Overflow    DRC  Area
+=====  ===========  =============  =========  ========  ======  ==========  ===  ==================================
+01     sgu_slice    synthesis      0          0         n/a     n/a         n/a  14,024 cells, 3,747 um2
+01     sgu_top      synthesis      -5.9       -5.9      n/a     n/a         n/a  16,455 cells, 4,258 um2
+02     sgu_slice    placement      +34.2      0         n/a     0           n/a  core 74.3 x 110.2 um, 55%
+02     sgu_top      placement      +54.2      0         n/a     0           n/a  die 333.9 x 175.0 um
+03     sgu_top      placement      -137       n/a       n/a     24-27%      n/a  heads fenced above their slices
+04     sgu_top      placement      n/a        n/a       n/a     82,000 tr.  n/a  no buffer rows under the slices
+=====  ===========  =============  =========  ========  ======  ==========  ===  ==================================
+
+Runs 03 and 04 are trials that were not kept. Their records give the
+reason. No run has reached the clock tree, routing or DRC yet.
