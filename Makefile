@@ -1,0 +1,134 @@
+# =============================================================================
+# Makefile
+# Build entry for every level, check and model
+# =============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD   := build
+THREADS := 4
+LEVELS  := sgu_slice sgu_top
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+.PHONY: all synth synth-slice synth-top equiv-slice equiv-top views signoff \
+        ci clean print-top-early-netlist print-slice-placed-def FORCE
+
+all: place-slice equiv-slice synth-top
+
+# ---- Sources ----------------------------------------------------------------
+RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
+RTL_SLICE  := $(sort $(wildcard rtl/slice/*.sv))
+RTL_TOP    := $(sort $(wildcard rtl/top/*.sv))
+
+# The top is built with the slice as a black box, since the slice is hardened
+# on its own and placed four times.
+RTL_sgu_slice         := $(RTL_COMMON) $(RTL_SLICE)
+RTL_sgu_top           := $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP)
+MACROS_sgu_slice      := fakeregfile_128x64
+MACROS_sgu_top        := fakeram_256x64
+BLACKBOXES_sgu_slice  :=
+BLACKBOXES_sgu_top    := sgu_slice
+CLOCKS_sgu_slice      := clk
+CLOCKS_sgu_top        := clk pclk
+TEST_INPUTS_sgu_slice := scan_en=0
+TEST_INPUTS_sgu_top   := scan_en=0 scan_mode=0
+
+# ---- Constraints ------------------------------------------------------------
+# Synthesis and layout read the functional mode. Sign-off reads both modes.
+SDC_sgu_slice := constraints/sgu_slice_func.sdc
+SDC_sgu_top   := constraints/sgu_top_func.sdc
+
+# ---- Stage outputs ----------------------------------------------------------
+NETLIST_sgu_slice := $(BUILD)/sgu_slice/1_synth/sgu_slice.v
+NETLIST_sgu_top   := $(BUILD)/sgu_top/1_synth/sgu_top.v
+PLACED_sgu_slice  := $(BUILD)/sgu_slice/7_detail_place/sgu_slice
+PLACED_sgu_top    := $(BUILD)/sgu_top/7_detail_place/sgu_top
+
+# The equivalence job takes the last netlist of each level's flow, unless
+# another is named on the command line.
+EQUIV_NETLIST_sgu_slice ?= $(PLACED_sgu_slice).v
+EQUIV_NETLIST_sgu_top   ?= $(PLACED_sgu_top).v
+
+include tools/tools.mk
+include flow/flow.mk
+include scripts/checks.mk
+-include model/model.mk
+
+# ---- Content stamps ---------------------------------------------------------
+# A stage reruns when the content of its inputs changes, not their dates. Its
+# stamp holds a hash of the inputs and of the settings given, and is rewritten
+# only when that hash changes.
+inputs_hash = { echo '$(2)'; sha256sum $(sort $(1)); } | sha256sum
+
+define update_stamp
+	@mkdir -p $(@D)
+	@$(call inputs_hash,$(filter-out FORCE,$^),$(1)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# ---- Synthesis --------------------------------------------------------------
+define synthesis_rules
+$(BUILD)/$(1)/1_synth/inputs.sha: $(RTL_$(1)) $(SDC_$(1)) $(SYNTH_TOOL_FILES) FORCE
+	$$(call update_stamp,$(MACROS_$(1)) $(BLACKBOXES_$(1)) $(SYNTH_EFFORT))
+
+$(NETLIST_$(1)): $(BUILD)/$(1)/1_synth/inputs.sha
+	$$(call synthesize,$(1))
+	@cp $(SDC_$(1)) $$(@D)/$(1).sdc
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
+
+synth-slice: $(NETLIST_sgu_slice)
+synth-top:   $(NETLIST_sgu_top)
+synth:       synth-slice synth-top
+
+# ---- Placed views -----------------------------------------------------------
+# The detailed placement writes its netlist and DEF beside its checkpoint.
+$(PLACED_sgu_slice).v $(PLACED_sgu_slice).def: $(call checkpoint,sgu_slice,7_detail_place) ;
+$(PLACED_sgu_top).v $(PLACED_sgu_top).def:     $(call checkpoint,sgu_top,7_detail_place) ;
+
+# ---- Equivalence ------------------------------------------------------------
+# The netlist is proved against the RTL with the stages of its synthesis as
+# hints.
+define equivalence_rules
+$(BUILD)/$(1)/equiv/inputs.sha: $(EQUIV_NETLIST_$(1)) $(NETLIST_$(1)) $(RTL_$(1)) $(EQUIV_TOOL_FILES) FORCE
+	$$(call update_stamp,$(CLOCKS_$(1)) $(TEST_INPUTS_$(1)) $(MACROS_$(1)) $(BLACKBOXES_$(1)))
+
+$(BUILD)/$(1)/equiv/proved: $(BUILD)/$(1)/equiv/inputs.sha
+	@rm -f $$@
+	$$(call prove_equivalence,$(1),$(EQUIV_NETLIST_$(1)),$(BUILD)/$(1)/1_synth/stages)
+	@touch $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
+
+equiv-slice: $(BUILD)/sgu_slice/equiv/proved
+equiv-top:   $(BUILD)/sgu_top/equiv/proved
+
+# ---- Views and sign-off -----------------------------------------------------
+views: views-slice
+
+signoff: place-slice views place-top
+	signoff run signoff/sgu_slice.toml
+	signoff run signoff/sgu_top.toml
+
+# ---- Continuous integration -------------------------------------------------
+ci:
+	bash scripts/ci.sh
+
+print-top-early-netlist:
+	@echo $(NETLIST_sgu_top)
+
+print-slice-placed-def:
+	@echo $(PLACED_sgu_slice).def
+
+# ---- Clean ------------------------------------------------------------------
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
