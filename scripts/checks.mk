@@ -1,0 +1,37 @@
+# =============================================================================
+# checks.mk
+# Own checks of the placed layouts
+# =============================================================================
+
+OPENROAD ?= openroad
+
+PLACED_DEF_sgu_slice := $(BUILD)/sgu_slice/7_detail_place/sgu_slice.def
+PLACED_DEF_sgu_top   := $(BUILD)/sgu_top/7_detail_place/sgu_top.def
+BLOCK_LEFS_sgu_slice :=
+BLOCK_LEFS_sgu_top   := $(BUILD)/sgu_slice/views/sgu_slice.lef
+
+check_floorplan = DESIGN=$(1) DEF_FILE=$(2) BLOCK_LEFS="$(BLOCK_LEFS_$(1))" \
+                  $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan-slice check-floorplan-top check-floorplan-fault
+
+check-floorplan-slice: $(PLACED_DEF_sgu_slice)
+	$(call check_floorplan,sgu_slice,$<) 2>&1 | tee $(BUILD)/sgu_slice/check_floorplan.log
+
+check-floorplan-top: $(PLACED_DEF_sgu_top)
+	$(call check_floorplan,sgu_top,$<) 2>&1 | tee $(BUILD)/sgu_top/check_floorplan.log
+
+# The check must fail on a layout whose east macro column is turned the wrong
+# way, so a copy is damaged and the failure is required.
+FAULT_DEF := $(BUILD)/sgu_slice/check_fault/sgu_slice.def
+
+$(FAULT_DEF): $(PLACED_DEF_sgu_slice)
+	@mkdir -p $(@D)
+	sed -E '/fakeregfile_128x64/ s/\) N ;/) FN ;/' $< > $@
+	! cmp -s $< $@
+
+check-floorplan-fault: $(FAULT_DEF)
+	if $(call check_floorplan,sgu_slice,$<) > $(BUILD)/sgu_slice/check_fault/check.log 2>&1; then \
+	  echo "the floorplan check passed a damaged layout"; exit 1; fi
+	grep -q "expected R0" $(BUILD)/sgu_slice/check_fault/check.log
+	echo "the floorplan check rejects a damaged layout"

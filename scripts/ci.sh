@@ -1,0 +1,95 @@
+#!/usr/bin/env bash
+# =============================================================================
+# ci.sh
+# Landing checks of both levels, with a tally
+# =============================================================================
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+logs=build/ci
+mkdir -p "${logs}"
+
+# ---- Helpers ----------------------------------------------------------------
+
+record() {
+    local name=$1
+    local status=$2
+    if [ "${status}" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "---- ${name}: passed"
+    else
+        failed=$((failed + 1))
+        failures+=("${name}")
+        echo "---- ${name}: FAILED"
+    fi
+}
+
+step() {
+    local name=$1
+    shift
+    echo "==== ${name}: $*"
+    "$@"
+    record "${name}" $?
+}
+
+# The sign-off command passes a step only with exit 0 and a verdict of PASS,
+# OPEN (every miss listed as pending) or PARTIAL on its last line.
+signoff_run() {
+    local log=$1
+    shift
+    signoff run "$@" > "${log}" 2>&1
+    local status=$?
+    [ "${status}" -eq 0 ] || return 1
+    tail -n 1 "${log}" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+# ---- Function checks, beside the flow ---------------------------------------
+# Each level's lock, design, bench and mutant checks run in the background
+# with four cores each while the slice is built.
+function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}
+declare -A function_pid
+for level in sgu_slice sgu_top; do
+    signoff_run "${logs}/${level}_function.log" "signoff/${level}.toml" \
+        --only "${function_checks}" -j 4 --out "${logs}/signoff_${level}_function" &
+    function_pid[${level}]=$!
+done
+
+# ---- Flow of the slice through placement ------------------------------------
+step "slice synthesis" make synth-slice
+step "slice placement" make place-slice
+step "slice equivalence" make equiv-slice
+step "slice floorplan targets" make check-floorplan-slice
+step "floorplan check rejects a damaged layout" make check-floorplan-fault
+
+# ---- Early sign-off of every level ------------------------------------------
+step "slice early sign-off" signoff_run "${logs}/sgu_slice_early.log" \
+    signoff/sgu_slice.toml --early "$(make -s print-slice-placed-def)" \
+    --out "${logs}/signoff_sgu_slice_early"
+step "top synthesis" make synth-top
+step "top early sign-off" signoff_run "${logs}/sgu_top_early.log" \
+    signoff/sgu_top.toml --early "$(make -s print-top-early-netlist)" \
+    --out "${logs}/signoff_sgu_top_early"
+
+# ---- Function results -------------------------------------------------------
+for level in sgu_slice sgu_top; do
+    echo "==== ${level} function: ${function_checks}"
+    wait "${function_pid[${level}]}"
+    status=$?
+    cat "${logs}/${level}_function.log"
+    record "${level} function" "${status}"
+done
+
+# ---- Tally ------------------------------------------------------------------
+for log in "${logs}"/sgu_*_early.log; do
+    echo "==== ${log}"
+    cat "${log}"
+done
+for name in "${failures[@]}"; do
+    echo "failed: ${name}"
+done
+echo "ci: ${passed} passed, ${failed} failed"
+[ "${failed}" -eq 0 ]

@@ -1,0 +1,95 @@
+# =============================================================================
+# sgu_slice.toml
+# Sign-off configuration of the gather slice
+# =============================================================================
+
+include = "signoff/sgu_slice.limits.toml"
+design  = "designs/sgu_slice.json"
+
+[files]
+synth = "build/sgu_slice/1_synth/sgu_slice.v"
+def   = "build/sgu_slice/9_final/sgu_slice.def"
+gds   = "build/sgu_slice/9_final/sgu_slice.gds"
+
+# ---- Modes ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sgu_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sgu_slice_shift.sdc"]
+
+# ---- Port budgets -----------------------------------------------------------
+# The slice's own budgets, derived in the functional constraints from the
+# top's locked budgets and the wire across the top. The memory ports carry
+# the top's 365 ps plus 20 ps for the top's port buffer and stub.
+
+[[timing.port]]
+name      = "idx_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.385]
+output_ns = [0.0, 0.385]
+
+[[timing.port]]
+name      = "val_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.385]
+output_ns = [0.0, 0.385]
+
+[[timing.port]]
+name      = "work_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name      = "head_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.680]
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.350]
+
+[[timing.port]]
+name      = "stat_*"
+modes     = ["func"]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.450]
+
+# Every other port, and every port in shift mode, with the drive and load
+# of the top's buffers
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.350]
+output_ns = [0.0, 0.385]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# ---- Macros -----------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# The slice is tested where it stands, in the top's bench, which needs the
+# top's row-pointer RAM model too.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+# ---- Scan -------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
