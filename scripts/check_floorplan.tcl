@@ -131,12 +131,13 @@ if {$design eq "sgu_slice"} {
       if {![string match $pattern [$inst getName]]} {
         continue
       }
+      # The east column stands on an M5 track, up to 0.07 um short of the edge
       set box [$inst getBBox]
       if {[$inst getOrient] ne $orient} {
         fail "[$inst getName] is [$inst getOrient], expected $orient"
       } elseif {$column eq "west" && [$box xMin] != [$core xMin]} {
         fail "[$inst getName] is not against the west core edge"
-      } elseif {$column eq "east" && [$core xMax] - [$box xMax] > 0.04 * $units} {
+      } elseif {$column eq "east" && [$core xMax] - [$box xMax] > 0.1 * $units} {
         fail "[$inst getName] is not against the east core edge"
       } else {
         pass "[$inst getName] $orient in the $column column"
@@ -397,6 +398,28 @@ if {$unscanned == 0} {
   pass "every flop with a scan twin is on a chain"
 } else {
   fail "$unscanned flops off the chains"
+}
+
+# ---- Threshold mix ----------------------------------------------------------
+
+set slvt_limit 0.32
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+    continue
+  }
+  incr logic_cells
+  if {[string match "*_ASAP7_75t_SL" [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_share [expr {$logic_cells > 0 ? double($slvt_cells) / $logic_cells : 1.0}]
+if {$logic_cells > 0 && $slvt_share <= $slvt_limit} {
+  pass [format "SLVT %.1f%% of %d cells" [expr {100 * $slvt_share}] $logic_cells]
+} else {
+  fail [format "SLVT %.1f%% of %d cells, over %.0f%%" [expr {100 * $slvt_share}] $logic_cells [expr {100 * $slvt_limit}]]
 }
 
 # ---- Verdict ----------------------------------------------------------------

@@ -35,3 +35,24 @@ check-floorplan-fault: $(FAULT_DEF)
 	  echo "the floorplan check passed a damaged layout"; exit 1; fi
 	grep -q "expected R0" $(BUILD)/sgu_slice/check_fault/check.log
 	echo "the floorplan check rejects a damaged layout"
+
+# ---- Flat timing across the levels ------------------------------------------
+# ASAP7 has one set of extraction rules, so one parasitics file a level
+# serves both corners.
+
+FINAL_sgu_slice := $(BUILD)/sgu_slice/10_final/sgu_slice
+FINAL_sgu_top   := $(BUILD)/sgu_top/10_final/sgu_top
+STA             ?= sta
+
+flat_timing = CORNER=$(1) MODE=$(2) SLICE_NETLIST=$(FINAL_sgu_slice).v TOP_NETLIST=$(FINAL_sgu_top).v \
+              SLICE_SPEF=$(FINAL_sgu_slice).spef TOP_SPEF=$(FINAL_sgu_top).spef \
+              $(STA) -no_splash -exit scripts/flat_timing.tcl
+
+.PHONY: flat-timing
+
+flat-timing: $(FINAL_sgu_slice).odb $(FINAL_sgu_top).odb
+	@mkdir -p $(BUILD)/flat
+	@status=0; for corner in SS FF; do for mode in func shift; do \
+	  $(call flat_timing,$$corner,$$mode) > $(BUILD)/flat/$${mode}_$${corner}.log 2>&1 || status=1; \
+	  grep -E '^(flat|clk insertion|FAIL|FLAT)' $(BUILD)/flat/$${mode}_$${corner}.log; \
+	done; done; exit $$status
