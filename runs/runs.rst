@@ -23,7 +23,10 @@ Run    Level        Stage          WNS (ps)   TNS (ps)  Hold    Overflow    DRC 
 02     sgu_top      placement      +54.2      0         n/a     0           n/a  die 333.9 x 175.0 um
 03     sgu_top      placement      -137       n/a       n/a     24-27%      n/a  heads fenced above their slices
 04     sgu_top      placement      n/a        n/a       n/a     82,000 tr.  n/a  no buffer rows under the slices
+05     sgu_slice    placement      +54.3      0         n/a     0           n/a  core 74.3 x 110.2 um, 55%
+05     sgu_top      placement      +61.5      0         n/a     0           n/a  die 333.9 x 175.0 um, 67%
 =====  ===========  =============  =========  ========  ======  ==========  ===  ==================================
 
 Runs 03 and 04 are trials that were not kept. Their records give the
-reason. No run has reached the clock tree, routing or DRC yet.
+reason. Run 05 is the first build of both levels from a clean checkout by
+make. No run has reached the clock tree, routing or DRC yet.

@@ -17,27 +17,27 @@ are not done yet, so every target that needs them is open.
 
 ## Targets
 
-The figures come from the CI build of commit `b3f8860` (synthesis and slice
-placement) and from runs 01 and 02 in `runs/` (top placement). Placement
-figures use placement parasitics and ideal clocks.
+The figures come from run 05 in `runs/`, a build of commit `b3f8860` from a
+clean checkout, unless another run is named. Placement figures use placement
+parasitics and ideal clocks.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 909 ps | slice WNS +54.3 ps, top WNS +54.2 ps after placement | CI of `b3f8860`, run 02 |
+| Core clock, slow corner | 909 ps | slice WNS +54.3 ps, top WNS +61.5 ps after placement | run 05 (commit `b3f8860`) |
 | APB clock, scan shift | 10 ns | constrained, not yet timed after placement | constraints |
 | Setup / hold uncertainty | 30 / 8 ps | in the constraints of both modes | early sign-off passes |
 | Port budgets (descriptor, lanes, memory, APB) | 410, 455, 365 ps, 4 ns | constrained from the mean clock arrival | early sign-off passes |
 | Insertion delay / skew | 600 ps / 100 ps | open: no clock tree yet | |
 | Sustained rate, line-aligned sequential | 7.95 elements a cycle | 8.0 | bench run workload |
 | Slot read to lane output | 6 cycles | 5 | bench run workload |
-| Cells (planned about 100,000) | slice 42,000, top 32,000 (ceilings) | slice 13,898, top 16,439, unit 72,031 | CI of `b3f8860` |
-| SLVT share | 32% | slice 3.6%, top 1.3% (synthesis) | CI of `b3f8860` |
-| Slice utilization | 54% | 55% (74.3 x 110.2 um) | CI of `b3f8860` |
-| Outline / channels | about 2:1 / 12 um | 333.9 x 175.0 um (1.91) / 10.8 um | run 02 |
+| Cells (planned about 100,000) | slice 42,000, top 32,000 (ceilings) | slice 13,898, top 16,439, unit 72,031 | run 05 |
+| SLVT share | 32% | slice 3.6%, top 1.3% (synthesis) | run 05 |
+| Slice utilization | 54% | 55% (74.3 x 110.2 um) | run 05 |
+| Outline / channels | about 2:1 / 12 um | 333.9 x 175.0 um (1.91) / 10.8 um | run 05 |
 | Routing layers | slice M1-M6, top M1-M7, power M8-M9 | settings M2-M6 and M2-M7; no route yet | floorplan check |
 | Static IR drop | 1.5% slice + 1.5% top | open: not measured | |
 | Macros, no withdrawn shape | 22 | 4 x 5 fakeregfile_128x64 + 2 fakeram_256x64 | floorplan check |
-| Equivalence of the placed slice | proved | proved, scan held off | CI of `b3f8860` |
+| Equivalence of the placed slice | proved | proved, scan held off | run 05 |
 
 ## Open items
 
