@@ -10,17 +10,17 @@ from the same clone.
 
 The table gives the figures.
 
-=====================  ==================  ==================
-Figure                 sgu_slice           sgu_top
-=====================  ==================  ==================
-Cells at synthesis     13,898              16,439 (own logic)
-SLVT at synthesis      3.6%                1.3%
-WNS / TNS at placement +54.3 ps / 0        +61.5 ps / 0
-Utilization            55%                 67% (slices as macros)
-Routing estimate       17.9%, no overflow  no overflow
-Floorplan check        passes              passes
-Equivalence            proved              not run in CI
-=====================  ==================  ==================
+======================  ==================  ======================
+Figure                  sgu_slice           sgu_top
+======================  ==================  ======================
+Cells at synthesis      13,898              16,439 (own logic)
+SLVT at synthesis       3.6%                1.3%
+WNS / TNS at placement  +54.3 ps / 0        +61.5 ps / 0
+Utilization             55%                 67% (slices as macros)
+Routing estimate        17.9%, no overflow  8.5%, no overflow
+Floorplan check         passes              passes
+Equivalence             proved              not run in CI
+======================  ==================  ======================
 
 The slice's slack grew from run 02 (+34.2 ps) because the RTL fix of the
 protocol error report and the new synthesis settings changed the netlist a
