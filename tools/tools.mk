@@ -11,6 +11,7 @@ EQUIV_THREADS := 4
 SYNTH := gatesyn
 PNR   := laypnr -no_splash -threads $(PNR_THREADS) -exit
 SIM   := poppy sim
+SIM_RUN := tools/simulate.sh
 EQUIV := tools/equiv.sh
 
 SYNTH_EFFORT       := medium
