@@ -106,6 +106,10 @@ package sgu_model_pkg;
     lane_element_t expected    [LANES][$];
     slice_element_t slice_order [SLICES][$];
 
+    // Value beats that hold an element of a legal descriptor, by address
+    // bits 47:4, kept for the whole run
+    bit          value_beats [logic [43:0]];
+
     logic [3:0]  error_bits;
     logic [11:0] error_row;
     longint      elements_expected;
@@ -284,6 +288,7 @@ package sgu_model_pkg;
         longint group = n >> 3;
         int     slice = int'(group % longint'(SLICES));
         index = index_of(d, n);
+        value_beats[44'(value_address(d, index) >> 4)] = 1;
         if (record_slice_order)
           slice_order[slice].push_back('{serial: serial, element: n, index: index});
 

@@ -457,6 +457,15 @@ module sgu_tb;
       run_checked($sformatf("run from index %0d", index), d, '{8, 11});
     end
 
+    // odd first element in each slice
+    for (int slice = 0; slice < SLICES; slice++) begin
+      longint first;
+      first = longint'(10 * slice + 1);
+      d = make_descriptor(2);
+      fill_sequential(d, first, first + 14, 3);
+      run_checked($sformatf("first element %0d", first), d, '{first, first + 5, first + 14});
+    end
+
     // every run position, line offset and length in a group
     d = make_descriptor(0);
     last = fill_alignment_cases(d, 8);
@@ -464,6 +473,19 @@ module sgu_tb;
     pointers[pointers.size() - 1] = last;
     d.row_count = 16'(pointers.size() - 1);
     run_checked("alignment cases", d, pointers);
+
+    // Scattered indices with a value latency far above T must fill every
+    // tracker entry of every slice before the first value returns.
+    value_config.latency_min = 4 * TRACKER_ENTRIES;
+    value_config.latency_max = 4 * TRACKER_ENTRIES;
+    random_rows(0, 800, 16, 40, pointers);
+    d = make_descriptor(pointers.size() - 1);
+    fill_scattered(d, pointers[0], pointers[pointers.size() - 1]);
+    run_checked("tracker full", d, pointers);
+    for (int slice = 0; slice < SLICES; slice++)
+      if (far_end_most_requests[SLICES + slice] != TRACKER_ENTRIES)
+        fail($sformatf("slice %0d: at most %0d value requests outstanding, %0d expected",
+                       slice, far_end_most_requests[SLICES + slice], TRACKER_ENTRIES));
   endtask
 
   // ---- Test: offset2 --------------------------------------------------------
@@ -526,6 +548,27 @@ module sgu_tb;
     d = make_descriptor(pointers.size() - 1);
     fill_mixed(d, pointers[0], pointers[pointers.size() - 1]);
     run_checked("top of the element range", d, pointers);
+
+    // Elements 7 to 32 give slice 0 a group holding only element 7 and,
+    // while that value is still out, a group holding only element 0. Each
+    // such descriptor moves its value ring on by two groups, and one whole
+    // group in between shifts the parity, so the masked halves of both kinds
+    // of group meet every ring position.
+    index_config.latency_min = 20;
+    index_config.latency_max = 20;
+    value_config.latency_min = 20;
+    value_config.latency_max = 20;
+    for (int number = 0; number < 65; number++) begin
+      workload_t load;
+      if (number == 32)
+        pointers = '{0, 8};
+      else
+        pointers = '{7, 33};
+      d = make_descriptor(1);
+      fill_sequential(d, pointers[0], pointers[1], 0);
+      enqueue(d, pointers, load);
+    end
+    wait_idle();
   endtask
 
   // ---- Test: mixed ----------------------------------------------------------
@@ -565,6 +608,7 @@ module sgu_tb;
     value_config.ready_percent = 70;
     lane_ready_percent         = '{default: 60};
     rowptr_gap_percent         = 30;
+    ready_waits_for_valid      = 1;
     start();
 
     random_rows(6, 1200, 1, 30, pointers);
@@ -584,10 +628,11 @@ module sgu_tb;
 
     wait_idle();
 
-    // one lane nearly stopped while the others run
+    // One lane nearly stopped while the others run. The slices' value rings
+    // stay full for more than one turn.
     lane_ready_percent    = '{default: 100};
     lane_ready_percent[5] = 8;
-    random_rows(1, 800, 8, 40, pointers);
+    random_rows(1, 2600, 8, 40, pointers);
     d = make_descriptor(pointers.size() - 1);
     fill_sequential(d, pointers[0], pointers[pointers.size() - 1], 3);
     run_checked("lane 5 held", d, pointers);
@@ -718,6 +763,17 @@ module sgu_tb;
     check_errors("wrapped decreasing pointer");
     clear_errors();
 
+    // Scattered elements, 36 of them in slice 0, at a latency above their
+    // issue time, so that each slice's last request has its highest tag.
+    // The stray value beats below carry that tag once it has retired.
+    value_config.latency_min = 60;
+    value_config.latency_max = 60;
+    d = make_descriptor(1);
+    fill_scattered(d, 0, 132);
+    run_checked("scattered burst before stray beats", d, '{0, 132});
+    value_config.latency_min = 20;
+    value_config.latency_max = 20;
+
     // index and then value beats of each slice with a tag that is not
     // outstanding, each after ERROR was cleared
     for (int port = 0; port < 2 * SLICES; port++) begin
@@ -728,10 +784,10 @@ module sgu_tb;
         1: gen_slice[1].u_index_memory.send_stray_beat(5'd9);
         2: gen_slice[2].u_index_memory.send_stray_beat(5'd0);
         3: gen_slice[3].u_index_memory.send_stray_beat(5'd3);
-        4: gen_slice[0].u_value_memory.send_stray_beat(6'd0);
-        5: gen_slice[1].u_value_memory.send_stray_beat(6'd1);
-        6: gen_slice[2].u_value_memory.send_stray_beat(6'd7);
-        default: gen_slice[3].u_value_memory.send_stray_beat(6'd2);
+        4: gen_slice[0].u_value_memory.send_stray_beat(6'(far_end_last_tag[port]));
+        5: gen_slice[1].u_value_memory.send_stray_beat(6'(far_end_last_tag[port]));
+        6: gen_slice[2].u_value_memory.send_stray_beat(6'(far_end_last_tag[port]));
+        default: gen_slice[3].u_value_memory.send_stray_beat(6'(far_end_last_tag[port]));
       endcase
       model.note_protocol_error();
       u_clock.wait_clk(40);

@@ -80,6 +80,10 @@ module sgu_tb_far_end #(
         fail($sformatf("val%0d: request %h len %0d crosses a 64-byte line", SLICE, req_addr, req_len));
       if (int'(req_tag) >= TRACKER_ENTRIES)
         fail($sformatf("val%0d: tag %0d beyond %0d entries", SLICE, req_tag, TRACKER_ENTRIES));
+      for (int beat = 0; beat <= int'(req_len); beat++)
+        if (!model.value_beats.exists(44'((req_addr + 48'(16 * beat)) >> 4)))
+          fail($sformatf("val%0d: request %h len %0d, beat %0d holds no element of a descriptor",
+                         SLICE, req_addr, req_len, beat));
     end else begin
       if (req_addr[4:0] != 5'd0 || req_len != 2'd3)
         fail($sformatf("idx%0d: request %h len %0d is not one group", SLICE, req_addr, req_len));
@@ -100,6 +104,9 @@ module sgu_tb_far_end #(
     request.due     = cycle + longint'(latency);
     pending.push_back(request);
     requests_taken++;
+    far_end_last_tag[PORT_NUMBER] = int'(req_tag);
+    if (pending.size() > far_end_most_requests[PORT_NUMBER])
+      far_end_most_requests[PORT_NUMBER] = pending.size();
   endfunction
 
   // ---- Beat choice ----------------------------------------------------------
@@ -140,6 +147,8 @@ module sgu_tb_far_end #(
     held_tag       = '0;
     requests_taken = 0;
     beats_sent     = 0;
+    far_end_most_requests[PORT_NUMBER] = 0;
+    far_end_last_tag[PORT_NUMBER]      = 0;
     for (int tag = 0; tag < TAGS; tag++)
       outstanding[tag] = 0;
 
@@ -198,7 +207,8 @@ module sgu_tb_far_end #(
       // drive
       #(clk_quarter_ns);
       rsp_valid = 1'b0;
-      req_ready = !in_reset && chance(settings.ready_percent);
+      req_ready = !in_reset && (!ready_waits_for_valid || req_valid === 1'b1)
+                  && chance(settings.ready_percent);
 
       if (!in_reset && credits > 0) begin
         int chosen;

@@ -25,8 +25,10 @@ package sgu_tb_pkg;
 
   // ---- Far-end settings and state ------------------------------------------
   // Ports 0 to 3 are the index ports of slices 0 to 3, ports 4 to 7 the value ports.
-  bit far_end_busy     [2 * SLICES];
-  int far_end_requests [2 * SLICES];
+  bit far_end_busy          [2 * SLICES];
+  int far_end_requests      [2 * SLICES];
+  int far_end_most_requests [2 * SLICES];
+  int far_end_last_tag      [2 * SLICES];
 
   typedef struct {
     int latency_min;
@@ -41,6 +43,10 @@ package sgu_tb_pkg;
 
   far_end_config_t index_config;
   far_end_config_t value_config;
+
+  // When set, request ready rises only while a request is offered, which a
+  // far end may do.
+  bit ready_waits_for_valid;
 
   // ---- Lane and stream settings ---------------------------------------------
   int lane_ready_percent [8];
@@ -101,6 +107,7 @@ package sgu_tb_pkg;
     value_config          = standard;
     lane_ready_percent    = '{default: 100};
     rowptr_gap_percent    = 0;
+    ready_waits_for_valid = 0;
     slot_timing           = 0;
     unattributed_requests = 0;
     delivered             = 0;
