@@ -57,6 +57,7 @@ EQUIV_NETLIST_sgu_top   ?= $(PLACED_sgu_top).v
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/sim_checks.mk
 -include model/model.mk
 
 # ---- Content stamps ---------------------------------------------------------

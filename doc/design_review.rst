@@ -201,3 +201,30 @@ same form.
        stays an open weakness of the model.
      - Bench runs workload, mixed and random; Murphi ``BURST_WAITS`` variant
 
+
+3. Mutant survivors
+===================
+
+The mutant checks of both levels pass their bars (top 28 of 30 and 18 of 20
+in control logic, slice 27 of 30 and 18 of 20). The survivors that no test
+at the ports can expose within the specification are listed below with the
+reason. The table gives them by level and number of the sign-off draw.
+
+=====  ======  ===========================================  =====================================================
+Level  Number  Place                                        Reason
+=====  ======  ===========================================  =====================================================
+top    1       APB state, waiting on the acknowledge        an access waiting at a core reset ends one ``pclk``
+                                                            cycle earlier, which the specification leaves free
+top    25      value buffer, masked low half at position 0  only a descriptor's first group has one, and the
+                                                            drain already holds that slot as its head
+top    95      clock-gate reset of a drain record           the record has no reset and is always rewritten at
+                                                            least three cycles before it is read
+top    103     drain read enable of an empty slot           an extra register-file read whose data is unused
+slice  7       clock of a drain record gate                 as top 95
+slice  21      release of slot 82 as the head leaves 80     the drain takes slot 82's state into its own
+                                                            register in the same cycle
+slice  29      value buffer set logic of the group write    open: a test needs one element held back for a full
+                                                            ring turn, which the far end cannot choose
+slice  91      index buffer fetch load                      an extra fetch whose data is unused
+slice  99      clock-gate reset of an index record          as top 95
+=====  ======  ===========================================  =====================================================

@@ -64,6 +64,10 @@ step "slice placement" make place-slice
 step "slice equivalence" make equiv-slice
 step "slice floorplan targets" make check-floorplan-slice
 step "floorplan check rejects a damaged layout" make check-floorplan-fault
+step "slice scan shift" make scan-shift-slice
+step "scan shift rejects a broken chain" make scan-shift-fault
+step "four-state run" make four-state
+step "four-state run rejects a lost reset" make four-state-fault
 
 # ---- Early sign-off of every level ------------------------------------------
 step "slice early sign-off" signoff_run "${logs}/sgu_slice_early.log" \

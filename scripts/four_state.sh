@@ -1,0 +1,84 @@
+#!/usr/bin/env bash
+# =============================================================================
+# four_state.sh
+# Four-state run from an unknown start
+# =============================================================================
+# Usage: scripts/four_state.sh rtl|netlist|fault. The netlist mode runs the
+# slice's synthesized netlist inside the top's RTL. The fault mode must fail.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+mode=${1:-}
+build=${BUILD:-build}
+out=${OUT:-$build/sim/four_state_$mode}
+simulator=${SIM_RUN:-tools/simulate.sh}
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+slice_netlist=$build/sgu_slice/1_synth/sgu_slice.v
+
+case $mode in
+    rtl|netlist|fault) ;;
+    *) echo "usage: $0 rtl|netlist|fault" >&2; exit 1 ;;
+esac
+
+rm -rf "${out:?}"
+mkdir -p "$out"
+
+# ---- Sources ----------------------------------------------------------------
+cells=$(ls "$flow_home"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+rtl=rtl
+slice_sources=$(ls rtl/slice/*.sv)
+
+if [ "$mode" = netlist ]; then
+    [ -f "$slice_netlist" ] || { echo "four-state: no netlist $slice_netlist" >&2; exit 1; }
+    # Only RVT models exist, and the threshold changes no logic.
+    sed -E 's/\b([A-Za-z0-9]+_ASAP7_75t)_(L|SL)\b/\1_R/g' "$slice_netlist" > "$out/sgu_slice.v"
+    slice_sources=$out/sgu_slice.v
+fi
+
+# The fault copy loses the reset of the APB state register, which must leave
+# apb_ready unknown.
+if [ "$mode" = fault ]; then
+    cp -r rtl "$out/rtl"
+    sed -i '/^ *state_q *<= IDLE;$/d' "$out/rtl/top/sgu_apb_regs.sv"
+    if cmp -s rtl/top/sgu_apb_regs.sv "$out/rtl/top/sgu_apb_regs.sv"; then
+        echo "four-state: the fault was not inserted" >&2
+        exit 1
+    fi
+    rtl=$out/rtl
+    slice_sources=$(ls "$rtl"/slice/*.sv)
+fi
+
+{
+    printf '%s\n' $cells models/fakeregfile_128x64.v models/fakeram_256x64.v
+    ls "$rtl"/common/*.sv
+    printf '%s\n' $slice_sources
+    ls "$rtl"/top/*.sv
+    echo tests/sgu_four_state_memory.sv
+    echo tests/sgu_four_state_tb.sv
+} > "$out/files.f"
+
+# ---- Run --------------------------------------------------------------------
+log=$out/sim.log
+status=0
+$simulator --cells --threads "${SIM_THREADS:-4}" "$out/files.f" sgu_four_state_tb "$log" || status=$?
+grep '^FOUR-STATE' "$log" || true
+
+# ---- Verdict ----------------------------------------------------------------
+if [ "$mode" = fault ]; then
+    if [ "$status" -eq 0 ] || grep -q '^FOUR-STATE PASS' "$log"; then
+        echo "four-state: the run passed a design with a reset removed" >&2
+        exit 1
+    fi
+    if ! grep -q '^FOUR-STATE FAIL at cycle .*apb_ready' "$log"; then
+        echo "four-state: the faulty design failed, but not on apb_ready; see $log" >&2
+        exit 1
+    fi
+    echo "four-state: the removed reset is caught"
+    exit 0
+fi
+
+if [ "$status" -ne 0 ] || ! grep -q '^FOUR-STATE PASS' "$log"; then
+    echo "four-state: $mode run failed; see $log" >&2
+    exit 1
+fi
+echo "four-state: $mode run passed"

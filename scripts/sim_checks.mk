@@ -1,0 +1,48 @@
+# =============================================================================
+# sim_checks.mk
+# Scan shift and four-state simulation checks
+# =============================================================================
+
+SIM_RUN     ?= tools/simulate.sh
+SIM_THREADS ?= 4
+SIM_CHECKS  := $(BUILD)/sim
+
+export SIM_RUN SIM_THREADS
+
+# The chain tables of the stitch stage come with the placed netlists.
+SCAN_INPUTS_sgu_slice := $(BUILD)/sgu_slice/7_detail_place/sgu_slice.v
+SCAN_INPUTS_sgu_top   := $(SCAN_INPUTS_sgu_slice) $(BUILD)/sgu_top/7_detail_place/sgu_top.v
+
+SCAN_BENCH       := tests/sgu_scan_checker.sv tests/sgu_scan_slice_tb.sv tests/sgu_scan_top_tb.sv
+FOUR_STATE_BENCH := tests/sgu_four_state_tb.sv tests/sgu_four_state_memory.sv
+
+.PHONY: scan-shift-slice scan-shift-top scan-shift-fault scan-shift \
+        four-state four-state-netlist four-state-fault sim-checks
+
+# ---- Scan shift -------------------------------------------------------------
+scan-shift-slice: $(SCAN_INPUTS_sgu_slice) $(SCAN_BENCH)
+	python3 scripts/scan_shift.py sgu_slice --build $(BUILD) --out $(SIM_CHECKS)/scan_sgu_slice
+
+scan-shift-top: $(SCAN_INPUTS_sgu_top) $(SCAN_BENCH)
+	python3 scripts/scan_shift.py sgu_top --build $(BUILD) --out $(SIM_CHECKS)/scan_sgu_top
+
+# A copy of the slice netlist with one SI pin rewired must fail on that
+# chain alone.
+scan-shift-fault: $(SCAN_INPUTS_sgu_slice) $(SCAN_BENCH)
+	python3 scripts/scan_shift.py sgu_slice --build $(BUILD) --break-chain 2 \
+	  --out $(SIM_CHECKS)/scan_sgu_slice_fault
+
+scan-shift: scan-shift-slice scan-shift-top scan-shift-fault
+
+# ---- Four-state run ---------------------------------------------------------
+four-state: $(RTL_sgu_top) $(FOUR_STATE_BENCH)
+	BUILD=$(BUILD) OUT=$(SIM_CHECKS)/four_state_rtl scripts/four_state.sh rtl
+
+four-state-netlist: $(NETLIST_sgu_slice) $(RTL_sgu_top) $(FOUR_STATE_BENCH)
+	BUILD=$(BUILD) OUT=$(SIM_CHECKS)/four_state_netlist scripts/four_state.sh netlist
+
+# A copy of the RTL without the reset of the APB state must fail.
+four-state-fault: $(RTL_sgu_top) $(FOUR_STATE_BENCH)
+	BUILD=$(BUILD) OUT=$(SIM_CHECKS)/four_state_fault scripts/four_state.sh fault
+
+sim-checks: scan-shift four-state four-state-netlist four-state-fault
