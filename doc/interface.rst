@@ -141,7 +141,9 @@ Bits       Field           Meaning
 A descriptor is legal when ``index_base`` and ``value_base`` are 64-byte
 aligned (bits 5:0 zero) and ``elem_size`` is 8. An illegal descriptor sets
 ``ERROR.BAD_DESC``, gathers nothing, and its row pointers are still consumed
-and discarded up to and including the beat with ``rowptr_last``.
+and discarded up to and including the beat with ``rowptr_last``. The count
+checks of section 4.3 do not apply to them, so an illegal descriptor sets
+no other error bit. It is counted in ``DESCRIPTORS``.
 
 ``desc_ready`` is high only while no descriptor runs, ``CTRL.PAUSE`` is 0
 and the core domain is out of reset. A descriptor runs from its acceptance
@@ -219,7 +221,7 @@ An index request fetches the 32 bytes of column indices of one group. Its
 address is ``index_base + 32 x g`` and its length is always 3 (four 8-byte
 beats). Beat k holds the bytes at ``addr + 8k``, with the lower-addressed
 index in bits 31:0. Indices of elements outside the descriptor's range are
-fetched with the group and ignored.
+fetched with the group and ignored, and no value request is made for them.
 
 A value request fetches one to four 16-byte beats inside one 64-byte line.
 Its address has bits 3:0 zero, and ``addr[5:4] + len`` is at most 3. Beat k
@@ -279,11 +281,12 @@ A ``pclk`` register completes in the first access cycle. A ``clk`` register
 acknowledge handshake between the domains and completes with wait states,
 at most 12 ``pclk`` cycles after the access phase starts.
 
-An access to an address outside the map, or to a ``clk`` register while the
-core domain is in reset, completes in its first access cycle with
-``apb_slverr`` high and read data 0. An access to a ``clk`` register that is
-waiting when the core reset is seen completes with ``apb_slverr`` high, and
-both halves of the handshake return to idle. The access in the first
+An access to an offset that the table does not list (unaligned offsets
+included), or to a ``clk`` register while the core domain is in reset,
+completes in its first access cycle with ``apb_slverr`` high and read data
+0. An access to a ``clk`` register that is waiting when the core reset is
+seen completes with ``apb_slverr`` high, and both halves of the handshake
+return to idle. The cycle in which it completes is free. The access in the first
 ``pclk`` cycle after the core domain leaves reset completes normally.
 
 8. Slice ports
@@ -329,6 +332,29 @@ slot of that position, and gains one for each ``head_credit`` pulse.
 ``work_ready`` is driven from a register. ``head_valid``, ``head_pos``,
 ``head_data``, ``head_mask``, ``head_last``, the request outputs and the
 credits are driven from registers.
+
+8.1 Slice pipeline rules
+------------------------
+
+These rules hold inside the slice and were checked by the protocol models.
+
+1. Element j of a value request whose first element has index parity a is
+   taken from beat (j + a) div 2, half (j + a) mod 2, and written to the
+   slot half that follows the request's first half by j. A request of m
+   elements has ceil((m + a) / 2) beats, and a beat half outside the
+   request's elements is not written.
+2. A burst joins consecutive elements of one group only. An open burst is
+   held for the next index word of its own group and is issued when an
+   element does not extend it or the group ends.
+3. A burst that finds no free tag or a full request register holds the
+   expansion, with its index word kept.
+4. The drain decides on arrival bits registered at the write edge, so a slot
+   is read at the earliest in the cycle after its last write. A slot is
+   allocated again at the earliest in the cycle after its drain, and a tag
+   is issued again at the earliest in the cycle after its last beat.
+5. A slot whose ``head_mask`` is 0 is sent without a read and uses its
+   position's head credit like any other.
+6. A beat that reaches a slice in reset is dropped without a credit.
 
 9. Ordering and collisions
 ==========================

@@ -460,9 +460,8 @@ with scan flops, clock gates, 5% OCV and the uncertainty in.
 9.1 Testbench
 -------------
 
-The self-checking testbench of ``sgu_top`` is written from the Berberis-SGU
-interface specification by an engineer who does not write the RTL. It
-compares each lane element, with ``lane_last``, against a reference model in
+The self-checking testbench of ``sgu_top`` follows the Berberis-SGU
+interface specification, not the RTL. It compares each lane element, with ``lane_last``, against a reference model in
 order on each lane, and checks all register reads. It runs in Verilator and
 in the four-state simulator, in at most twelve runs that take under 40 s
 together. The table lists the runs (``+test=`` argument) and what each
@@ -496,6 +495,8 @@ core_reset    core reset alone in mid-traffic with tags outstanding, then a
               first cycle after the release
 apb_reset     APB reset alone in mid-traffic, with an APB access in the first
               cycle after the release
+random        random descriptors, index patterns, memory behaviour and lane
+              back-pressure from a seed
 ============  ================================================================
 
 9.2 Sustained workload
@@ -540,6 +541,13 @@ scripts cover the rest:
   section 4.1,
 * the floorplan and scan targets (utilization, keep-outs, pin sides, macro
   orientation, chains, routing layers) and the SLVT share.
+
+Each of these scripts is required to fail on a damaged input in its own
+make target: a copy of the placed slice with its east macro column turned
+(``check-floorplan-fault``), a netlist with one scan input rewired
+(``scan-shift-fault``) and an RTL copy without the APB state reset
+(``four-state-fault``). CI runs all three with the floorplan, scan shift and
+four-state checks.
 
 10. Status
 ==========
