@@ -45,13 +45,11 @@ set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 # Likewise from pclk to clk.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# ---- Asynchronous resets ----------------------------------------------------
-# rst_n and presetn are asserted at any time, held for at least eight cycles and
-# released through two-flop synchronizers, so they carry no input delay. Their
-# assertion must reach every register within two core cycles.
-set_max_delay 1818 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-# An asynchronous reset has no hold relation with either clock.
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# ---- Resets -----------------------------------------------------------------
+# The tester holds both resets inactive while the chains shift. With the
+# synchronizers bypassed, a reset edge would otherwise be timed straight
+# through the APB read mux to the APB outputs, which nothing observes here.
+set_case_analysis 1 [get_ports {rst_n presetn}]
 
 # ---- Port budgets -----------------------------------------------------------
 # The functional budgets stay as they are, since they follow the wiring and not
