@@ -94,7 +94,12 @@ Figure                              Cycles
 ==================================  ======================
 Planned, without contention         5
 Required                            at most 6
-measured: see runs/                 not yet measured
+Measured, bench run workload        5
 ==================================  ======================
 
-The planned edges are given in the Berberis-SGU specification, section 2.4.
+The measured figure is the testbench's ``FIGURE slot_read_cycles``, the
+worst interval over 12,007 slots of the workload run, on the RTL of run 05
+(the sign-off bench check of both levels reports the same figure). It rests
+on the project's own models of the register-file macros, which read in the
+cycle after the read edge as the Liberty view states. The planned edges are
+given in the Berberis-SGU specification, section 2.4.
