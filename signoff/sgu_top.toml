@@ -51,10 +51,45 @@ lib  = { slow = "build/sgu_slice/views/sgu_slice_SS.lib", typical = "build/sgu_s
 # ---- Clock-domain crossings -------------------------------------------------
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.pause_q", "u_apb_regs.request_q", "u_core_regs.acknowledge_q"]
+reason = "CTRL.PAUSE and the four-phase request and acknowledge of the register snapshot pass two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.request_select_q", "u_apb_regs.request_clear_q"]
+to     = ["u_core_regs.error_q", "u_core_regs.snapshot_q"]
+reason = "the register select and clear mask are held while the request is high and are used only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_regs.snapshot_q"]
+to     = ["u_apb_regs.rdata_q"]
+reason = "the snapshot is held until the acknowledge returns and is captured only after the synchronized acknowledge"
+
+# The synchronized core reset is ORed into every clock-gate enable, so that
+# gated registers are clocked while the reset is asserted, and it reaches
+# the slices' rst_n pins, where it is a synchronous input of the slice. Both
+# are driven from the release synchronizer, like the registers.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["*.u_icg", "u_slice*"]
+modes  = ["func"]
+reason = "the synchronized core reset opens the clock gates and feeds the slices' synchronous rst_n pins"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
 reason = "both resets are asserted asynchronously and released through the two-flop synchronizers of their domains"
+
+# ---- Structure --------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["rowptr_data[40]", "rowptr_data[41]", "rowptr_data[42]", "rowptr_data[43]", "rowptr_data[44]", "rowptr_data[45]", "rowptr_data[46]", "rowptr_data[47]", "rowptr_data[48]", "rowptr_data[49]", "rowptr_data[50]", "rowptr_data[51]", "rowptr_data[52]", "rowptr_data[53]", "rowptr_data[54]", "rowptr_data[55]", "rowptr_data[56]", "rowptr_data[57]", "rowptr_data[58]", "rowptr_data[59]", "rowptr_data[60]", "rowptr_data[61]", "rowptr_data[62]", "rowptr_data[63]", "rowptr_data[104]", "rowptr_data[105]", "rowptr_data[106]", "rowptr_data[107]", "rowptr_data[108]", "rowptr_data[109]", "rowptr_data[110]", "rowptr_data[111]", "rowptr_data[112]", "rowptr_data[113]", "rowptr_data[114]", "rowptr_data[115]", "rowptr_data[116]", "rowptr_data[117]", "rowptr_data[118]", "rowptr_data[119]", "rowptr_data[120]", "rowptr_data[121]", "rowptr_data[122]", "rowptr_data[123]", "rowptr_data[124]", "rowptr_data[125]", "rowptr_data[126]", "rowptr_data[127]"]
+reason = "pointer bits 63:40 of both pointers of a beat are ignored, since pointers are 40-bit element numbers"
 
 # ---- Scan -------------------------------------------------------------------
 
