@@ -25,6 +25,7 @@ Run    Level        Stage          WNS (ps)   TNS (ps)  Hold    Overflow    DRC 
 04     sgu_top      placement      n/a        n/a       n/a     82,000 tr.  n/a  no buffer rows under the slices
 05     sgu_slice    placement      +54.3      0         n/a     0           n/a  core 74.3 x 110.2 um, 55%
 05     sgu_top      placement      +61.5      0         n/a     0           n/a  die 333.9 x 175.0 um, 67%
+06     sgu_top      synthesis      -131       -1,061    n/a     n/a         n/a  kit-cell reset bypass, not kept
 =====  ===========  =============  =========  ========  ======  ==========  ===  ==================================
 
 Runs 03 and 04 are trials that were not kept. Their records give the
