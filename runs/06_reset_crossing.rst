@@ -14,31 +14,33 @@ core reset, besides items that later runs mend.
 Cause
 -----
 
-The reset synchronizer's output is ``scan_mode ? rst_n : stage2``. Because
-``stage2`` is cleared asynchronously by ``rst_n``, it is low whenever the
-pin is, and synthesis folded the multiplexer into one OA222 cell whose
-functional-mode value is ``rst_n AND stage2``. The raw reset therefore
-reaches the synchronous reset logic of about 600 top registers and clock
-gates in functional mode without passing the synchronizer, although the RTL
-routes it through the two flops. ``presetn``, whose synchronizer was not
-folded, reaches only its two flops.
+The reset synchronizer's output is ``scan_mode ? rst_n : stage2``. Synthesis
+maps this multiplexer to one OA222 cell that also carries the consensus term
+of its two data inputs, ``(rst_n OR stage2)``. With ``scan_mode`` held at 0
+the select terms are constant, but the consensus term is not, so the raw
+reset keeps a timing arc into ``core_rst_n`` and on to the synchronous reset
+logic of about 600 top registers and clock gates. ``presetn`` reaches only
+its two flops, because the clear arcs of the synchronizer flops are not
+timed and its multiplexer feeds no register through such a term.
 
-Trial
------
+Trials
+------
 
-The bypass was written with kit cells (an inverter and an AO22) that
-synthesis keeps. The synthesis estimate then timed ``rst_n`` through the
-bypass of the pclk-side core reset synchronizer to ``apb_rdata`` against the
-4 ns APB output budget, since it does not carry the scan_mode case analysis
-through that cell, and reported the clock missed by 131 ps, with the
-dealer's group counter falling from -6 to -72 ps. The trial was not kept.
+The bypass was written with kept kit cells (an inverter and an AO22), which
+have no consensus term. The synthesis estimate then timed ``rst_n`` through
+the AO22 to ``apb_rdata`` against the 4 ns APB output budget, because it
+carries no case analysis through a kept cell, and reported the clock missed
+by 131 ps. Disabling that arc in the synthesis script did not change the
+estimate. Passing the pin through a kept buffer left the OA222 in place. A
+kept module for the bypass made the estimate worse (2.7 ns at ``pclk``).
+None of the trials was kept.
 
 Status
 ------
 
-The item stays open in the pending list. The next attempt removes the scan
-bypass from the pclk-side copy of the core reset, which only reports the
-core's reset to the APB side, and keeps the kit-cell bypass on the two
-resets that the plan bypasses. The crossings of the APB handshake, the
+The item stays open. The next attempt keeps the kit-cell bypass and checks
+after placement, where the timer does apply the case analysis, whether the
+estimate's false path costs any real slack, before it is taken into the
+RTL. The crossings of the APB handshake, the
 unread pointer bits and the clock-gate enables are listed in the top's
 sign-off configuration and pass.
