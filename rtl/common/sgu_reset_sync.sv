@@ -14,7 +14,7 @@ module sgu_reset_sync (
   logic stage2_q;
 
   // These two flops are the only ones with an asynchronous reset. The release
-  // is timed by the two stages, and scan mode passes the pin straight through.
+  // is timed by the two stages.
   always_ff @(posedge clk or negedge reset_n_in) begin
     if (!reset_n_in) begin
       stage1_q <= 1'b0;
@@ -25,6 +25,22 @@ module sgu_reset_sync (
     end
   end
 
-  assign reset_n_out = scan_mode ? reset_n_in : stage2_q;
+  // The scan bypass is built from kit cells. A mapped multiplexer carries the
+  // consensus term of its two data inputs, which gives the raw reset a timing
+  // arc to every synchronous reset in functional mode.
+  logic scan_mode_n;
+
+  INVx1_ASAP7_75t_R u_bypass_select (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (reset_n_in),
+    .B1 (scan_mode_n),
+    .B2 (stage2_q),
+    .Y  (reset_n_out)
+  );
 
 endmodule
