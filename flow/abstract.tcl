@@ -1,10 +1,10 @@
 # ==============================================================================
 # abstract.tcl
-# Abstract LEF and timing view of a placed level
+# Abstract LEF and timing view of the final level
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
-open_stage 7_detail_place
+open_stage 10_final
 
 # ---- Constraints for the view ------------------------------------------------
 
@@ -21,11 +21,14 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $copy
+set ::clock_tree_built 1
 setup_design $views_dir/${design}_view_$corner.sdc
+set_propagated_clock [all_clocks]
 
 # ---- Views -------------------------------------------------------------------
 
-estimate_parasitics -placement
+# The arcs carry the routed clock tree and the extracted wires.
+read_spef $build_dir/10_final/$design.spef
 write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef

@@ -15,24 +15,41 @@ source $flow_dir/$design.tcl
 # ---- Libraries ---------------------------------------------------------------
 
 set cell_lefs {}
-set cell_libs {}
 foreach vt {R L SL} {
   lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  foreach group {AO_*_211120.lib.gz INVBUF_*_220122.lib.gz OA_*_211120.lib.gz
-                 SEQ_*_220123.lib SIMPLE_*_211120.lib.gz} {
-    set name asap7sc7p5t_[string map [list * ${vt}VT_${corner}_nldm] $group]
-    lappend cell_libs $platform/lib/NLDM/$name
-  }
 }
 
-foreach lib $cell_libs {
-  read_liberty $lib
+# From the clock tree on, stages load the slow and the fast corner together,
+# so that hold is repaired where it is tightest.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach macro $macro_masters {
-  read_liberty $platform/lib/NLDM/$macro.lib
+
+proc cell_libraries {corner} {
+  global platform
+  set libraries {}
+  foreach vt {R L SL} {
+    foreach group {AO_*_211120.lib.gz INVBUF_*_220122.lib.gz OA_*_211120.lib.gz
+                   SEQ_*_220123.lib SIMPLE_*_211120.lib.gz} {
+      set name asap7sc7p5t_[string map [list * ${vt}VT_${corner}_nldm] $group]
+      lappend libraries $platform/lib/NLDM/$name
+    }
+  }
+  return $libraries
 }
-foreach block $block_masters {
-  read_liberty $::env(VIEWS_DIR)/${block}_$corner.lib
+
+foreach each $corners {
+  set scope [expr {[llength $corners] > 1 ? [list -corner $each] : {}}]
+  foreach lib [cell_libraries $each] {
+    read_liberty {*}$scope $lib
+  }
+  foreach macro $macro_masters {
+    read_liberty {*}$scope $platform/lib/NLDM/$macro.lib
+  }
+  foreach block $block_masters {
+    read_liberty {*}$scope $::env(VIEWS_DIR)/${block}_$each.lib
+  }
 }
 
 # ---- Design ------------------------------------------------------------------
@@ -104,23 +121,67 @@ proc setup_design {{sdc ""}} {
 # ---- Checks ------------------------------------------------------------------
 
 # A constraint that matches nothing only warns in the timer, so every
-# warning while reading the SDC stops the stage.
+# warning while reading the SDC stops the stage. The fast libraries lack a
+# few arcs of the slow ones (STA-1122), which the first timing update behind
+# the tree reports while the SDC is read; those are let through.
 proc read_constraints {sdc} {
   tee -variable ::sdc_messages [list read_sdc $sdc]
-  if {[regexp -line {^(\[WARNING|Warning)} $::sdc_messages]} {
+  set messages [regsub -all -line {^\[WARNING STA-1122\].*$} $::sdc_messages {}]
+  if {[regexp -line {^(\[WARNING|Warning)} $messages]} {
     error "the constraints in $sdc gave warnings"
   }
 }
 
 # Asynchronous resets have a maximum delay and no input delay, so that
-# check is left out.
+# check is left out. Once the port delays name a reference pin behind the
+# tree, the timer lists input ports that drive nothing (the ignored row
+# pointer bits) as unconstrained endpoints. Those are let through by name.
 proc check_constraints {} {
   tee -variable ::setup_messages {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock \
       -loops -generated_clocks
   }
-  if {[regexp -line {^Warning:} $::setup_messages]} {
-    error "check_setup found unconstrained or unclocked paths"
+  set block  [ord::get_db_block]
+  set faults {}
+  set listed 0
+  foreach line [split $::setup_messages \n] {
+    if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line]} {
+      set listed 1
+    } elseif {[regexp {^Warning:} $line]} {
+      set listed 0
+      lappend faults $line
+    } elseif {$listed && [regexp {^\s+(\S+)$} $line -> name]} {
+      set port [$block findBTerm $name]
+      set idle [expr {$port ne "NULL" && [$port getIoType] eq "INPUT"
+                      && ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)}]
+      if {!$idle} {
+        lappend faults "unconstrained endpoint $name"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    error "check_setup found unconstrained or unclocked paths: [lindex $faults 0]"
+  }
+}
+
+# Every port net is held as the port buffers left it, the port and its
+# buffer alone, because a repair that splits it puts logic straight on the
+# port. The port buffers are held too, since setup repair otherwise removes
+# them, and a register then sits on a net that hold repair may not touch.
+# It is called once the clock trees stand on their ports.
+proc keep_port_nets {} {
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+      }
+    }
   }
 }
 
@@ -217,6 +278,7 @@ proc report_stage {stage} {
     report_design_area
     {report_worst_slack -max -digits 1}
     {report_tns -max -digits 1}
+    {report_worst_slack -min -digits 1}
     {report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1}
     {report_check_types -max_slew -max_capacitance -max_fanout -violators}
   } {
@@ -236,4 +298,17 @@ proc report_stage {stage} {
     puts $summary [format "cells %-2s %6d  %5.1f %%" $vt $count [expr {100.0 * $count / max($total, 1)}]]
   }
   close $summary
+}
+
+proc report_clocks {stage} {
+  global build_dir
+  set report $build_dir/$stage/clock.rpt
+  file delete $report
+  foreach command {
+    {report_clock_skew -setup -digits 1}
+    {report_clock_skew -hold -digits 1}
+    {report_clock_latency -digits 1}
+  } {
+    tee -file $report -append $command
+  }
 }

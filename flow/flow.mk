@@ -1,6 +1,6 @@
 # ==============================================================================
 # flow.mk
-# Layout stages from floorplan to detailed placement
+# Layout stages from floorplan to GDS
 # ==============================================================================
 
 BUILD       ?= build
@@ -8,7 +8,8 @@ PNR_THREADS ?= 4
 OPENROAD    ?= openroad
 CORNER      ?= SS
 
-LAYOUT_STAGES := 2_floorplan 3_power_grid 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place
+LAYOUT_STAGES := 2_floorplan 3_power_grid 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place \
+                 8_clock_tree 9_route 10_final
 
 script_2_floorplan    := floorplan
 script_3_power_grid   := power_grid
@@ -16,12 +17,23 @@ script_4_scan_swap    := scan_swap
 script_5_global_place := global_place
 script_6_scan_stitch  := scan_stitch
 script_7_detail_place := detail_place
+script_8_clock_tree   := clock_tree
+script_9_route        := route
+script_10_final       := final
 
 previous_3_power_grid   := 2_floorplan
 previous_4_scan_swap    := 3_power_grid
 previous_5_global_place := 4_scan_swap
 previous_6_scan_stitch  := 5_global_place
 previous_7_detail_place := 6_scan_stitch
+previous_8_clock_tree   := 7_detail_place
+previous_9_route        := 8_clock_tree
+previous_10_final       := 9_route
+
+# Stages behind the clock tree time the slow and the fast corner together.
+corners_8_clock_tree := SS FF
+corners_9_route      := SS FF
+corners_10_final     := SS FF
 
 # ---- Inputs of each level ----------------------------------------------------
 
@@ -32,9 +44,8 @@ SDC_sgu_top       ?= constraints/sgu_top_func.sdc
 
 SLICE_VIEWS     := $(BUILD)/sgu_slice/views
 SLICE_VIEW_LEF  := $(SLICE_VIEWS)/sgu_slice.lef
-SLICE_VIEW_LIB  := $(SLICE_VIEWS)/sgu_slice_$(CORNER).lib
 VIEWS_sgu_slice :=
-VIEWS_sgu_top   := $(SLICE_VIEW_LEF) $(SLICE_VIEW_LIB)
+VIEWS_sgu_top   := $(SLICE_VIEW_LEF) $(foreach corner,SS TT FF,$(SLICE_VIEWS)/sgu_slice_$(corner).lib)
 
 checkpoint = $(BUILD)/$(1)/$(2)/$(1).odb
 stage_env  = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(NETLIST_$(1)) \
@@ -50,12 +61,12 @@ stage_input = $(if $(previous_$(2)),$(call checkpoint,$(1),$(previous_$(2))),$(N
 define layout_stage
 $(BUILD)/$(1)/$(2)/inputs.sha: $(call stage_input,$(1),$(2)) flow/$(script_$(2)).tcl \
     flow/common.tcl flow/$(1).tcl $(SDC_$(1)) $(VIEWS_$(1)) FORCE
-	$$(call update_stamp,$(1) $(2) $(CORNER))
+	$$(call update_stamp,$(1) $(2) $(CORNER) $(corners_$(2)))
 
 $(call checkpoint,$(1),$(2)): $(BUILD)/$(1)/$(2)/inputs.sha
 	@rm -f $$@
 	@echo "layout $(1) $(2)"
-	@$(stage_env) $(PNR) flow/$(script_$(2)).tcl > $(BUILD)/$(1)/$(2)/$(script_$(2)).log 2>&1 \
+	@$(stage_env) CORNERS="$(or $(corners_$(2)),$(CORNER))" $(PNR) flow/$(script_$(2)).tcl > $(BUILD)/$(1)/$(2)/$(script_$(2)).log 2>&1 \
 	  || { tail -n 40 $(BUILD)/$(1)/$(2)/$(script_$(2)).log; rm -f $$@; exit 1; }
 	@if [ -f $(BUILD)/$(1)/$(2)/timing.rpt ]; then sed -n '1,3p' $(BUILD)/$(1)/$(2)/timing.rpt; fi
 endef
@@ -64,8 +75,9 @@ $(foreach level,sgu_slice sgu_top,$(foreach stage,$(LAYOUT_STAGES),\
   $(eval $(call layout_stage,$(level),$(stage)))))
 
 # Each corner's timing view is written in a session of its own, because with
-# several corners loaded every view takes the slow clock to output.
-$(SLICE_VIEWS)/inputs_%.sha: $(call checkpoint,sgu_slice,7_detail_place) flow/abstract.tcl \
+# several corners loaded every view takes the slow clock to output. The views
+# come from the final slice, so that the top sees its routed clock tree.
+$(SLICE_VIEWS)/inputs_%.sha: $(call checkpoint,sgu_slice,10_final) flow/abstract.tcl \
     flow/common.tcl flow/sgu_slice.tcl $(SDC_sgu_slice) FORCE
 	$(call update_stamp,$*)
 
@@ -78,25 +90,63 @@ $(SLICE_VIEWS)/sgu_slice_%.lib: $(SLICE_VIEWS)/inputs_%.sha
 
 $(SLICE_VIEW_LEF): $(SLICE_VIEWS)/sgu_slice_SS.lib
 
+# ---- GDS ---------------------------------------------------------------------
+
+# The GDS is streamed from the final DEF, with the cells' layouts from the
+# platform and, at the top, the slice's own GDS. The register file and RAM
+# models have no layout and stay empty cells.
+PLATFORM    := $(FLOW_HOME)/platforms/asap7
+KLAYOUT     ?= klayout
+CELL_LEFS   := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS    := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+EMPTY_CELLS := fakeregfile_* fakeram_*
+
+final_file = $(BUILD)/$(1)/10_final/$(1).$(2)
+
+GDS_LEFS_sgu_slice  := $(CELL_LEFS) $(PLATFORM)/lef/fakeregfile_128x64.lef
+GDS_LEFS_sgu_top    := $(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef $(SLICE_VIEW_LEF)
+GDS_INPUTS_sgu_slice := $(CELL_GDS)
+GDS_INPUTS_sgu_top   := $(call final_file,sgu_slice,gds) $(CELL_GDS)
+
+define gds_rule
+$(call final_file,$(1),gds): $(call checkpoint,$(1),10_final) flow/stream_gds.py $(GDS_INPUTS_$(1))
+	@echo "gds $(1)"
+	@$(KLAYOUT) -zz -r flow/stream_gds.py \
+	  -rd technology_file=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd design_def=$(call final_file,$(1),def) \
+	  -rd lef_files="$(GDS_LEFS_$(1))" \
+	  -rd gds_files="$(GDS_INPUTS_$(1))" \
+	  -rd empty_cells="$(EMPTY_CELLS)" \
+	  -rd output=$$@ > $(BUILD)/$(1)/10_final/stream_gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/10_final/stream_gds.log; rm -f $$@; exit 1; }
+	@tail -n 1 $(BUILD)/$(1)/10_final/stream_gds.log
+endef
+
+$(foreach level,sgu_slice sgu_top,$(eval $(call gds_rule,$(level))))
+
 # ---- Pictures ----------------------------------------------------------------
 
-picture = $(BUILD)/$(1)/7_detail_place/$(1).png
+picture = $(BUILD)/$(1)/$(2)/$(1).png
 
-$(call picture,sgu_slice): $(call checkpoint,sgu_slice,7_detail_place) flow/picture.tcl
-	DEF_FILE=$(BUILD)/sgu_slice/7_detail_place/sgu_slice.def IMAGE_FILE=$@ \
-	MACRO_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef" \
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(@:.png=_picture.log) 2>&1
+PICTURE_LEFS_sgu_slice := $(PLATFORM)/lef/fakeregfile_128x64.lef
+PICTURE_LEFS_sgu_top   := $(PLATFORM)/lef/fakeram_256x64.lef $(SLICE_VIEW_LEF)
 
-$(call picture,sgu_top): $(call checkpoint,sgu_top,7_detail_place) flow/picture.tcl
-	DEF_FILE=$(BUILD)/sgu_top/7_detail_place/sgu_top.def IMAGE_FILE=$@ \
-	MACRO_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(SLICE_VIEW_LEF)" \
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(@:.png=_picture.log) 2>&1
+define picture_rule
+$(call picture,$(1),$(2)): $(call checkpoint,$(1),$(2)) flow/picture.tcl
+	DEF_FILE=$(BUILD)/$(1)/$(2)/$(1).def IMAGE_FILE=$$@ MACRO_LEFS="$(PICTURE_LEFS_$(1))" \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $$(@:.png=_picture.log) 2>&1
+endef
+
+$(foreach level,sgu_slice sgu_top,$(foreach stage,7_detail_place 10_final,\
+  $(eval $(call picture_rule,$(level),$(stage)))))
 
 # ---- Targets -----------------------------------------------------------------
 
 .PHONY: floorplan-slice floorplan-top power-grid-slice power-grid-top \
         scan-swap-slice scan-swap-top global-place-slice global-place-top \
         scan-stitch-slice scan-stitch-top place-slice place-top \
+        clock-tree-slice clock-tree-top route-slice route-top final-slice final-top \
         views-slice picture-slice picture-top
 
 floorplan-slice:    $(call checkpoint,sgu_slice,2_floorplan)
@@ -111,6 +161,12 @@ scan-stitch-slice:  $(call checkpoint,sgu_slice,6_scan_stitch)
 scan-stitch-top:    $(call checkpoint,sgu_top,6_scan_stitch)
 place-slice:        $(call checkpoint,sgu_slice,7_detail_place)
 place-top:          $(call checkpoint,sgu_top,7_detail_place)
+clock-tree-slice:   $(call checkpoint,sgu_slice,8_clock_tree)
+clock-tree-top:     $(call checkpoint,sgu_top,8_clock_tree)
+route-slice:        $(call checkpoint,sgu_slice,9_route)
+route-top:          $(call checkpoint,sgu_top,9_route)
+final-slice:        $(call final_file,sgu_slice,gds) $(call picture,sgu_slice,10_final)
+final-top:          $(call final_file,sgu_top,gds) $(call picture,sgu_top,10_final)
 views-slice:        $(foreach corner,SS TT FF,$(SLICE_VIEWS)/sgu_slice_$(corner).lib)
-picture-slice:      $(call picture,sgu_slice)
-picture-top:        $(call picture,sgu_top)
+picture-slice:      $(call picture,sgu_slice,10_final)
+picture-top:        $(call picture,sgu_top,10_final)

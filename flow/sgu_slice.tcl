@@ -28,6 +28,12 @@ set macro_columns {
 set column_orient {west MY east R0}
 set column_slots  3
 
+# The east column's pins face west on its edge. That edge stands 6 nm east
+# of an M5 track (offset 12 nm), so that every pin is entered by a via just
+# outside the macro. A track across the pins drew vias whose M4 landing broke
+# the spacing to the macro's own M4 supply rails, 0.024 um inside the pins.
+set east_edge_grid {0.048 0.018}
+
 # ---- Layers ------------------------------------------------------------------
 
 set signal_layers      M2-M6
@@ -67,6 +73,31 @@ set scan_chains {
   clk {0 1 2 3}
 }
 set scan_edge north
+
+# ---- Clock tree --------------------------------------------------------------
+
+# The slice keeps 250 ps of insertion at the slow corner and a share of the
+# 100 ps skew that both levels have together. The register file clock pins
+# hang on the register tree.
+set clock_wire_layer  M5
+set clock_root_cell   BUFx12f_ASAP7_75t_L
+set clock_cells       {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_macro_cell  BUFx12f_ASAP7_75t_L
+set clock_max_skew    30
+set hung_clock_pins   {fakeregfile_128x64 {wclk rclk}}
+# Flat timing across the levels reads hold inside the slice a few ps worse
+# than the slice alone, so hold is repaired to a margin.
+set hold_margin       5
+
+# ---- Routing -----------------------------------------------------------------
+
+# Each threshold flavour has its own implant, so the gaps beside it take fill
+# of the same flavour. Fill goes in after routing, so plain fillers are used
+# and no decap cell whose metal could come too near the wires.
+set fill_cells        {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
 
 # ---- Level procedures --------------------------------------------------------
 
@@ -115,7 +146,7 @@ proc core_size {} {
 # Macro corners are put on the M4 track pitch (0.048 um), so that the pins
 # on the macros' sides line up with the tracks.
 proc place_macros {} {
-  global macro_columns column_orient column_slots macro_masters
+  global macro_columns column_orient column_slots macro_masters east_edge_grid
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set core  [$block getCoreArea]
@@ -142,7 +173,8 @@ proc place_macros {} {
     if {$column eq "west"} {
       set x $left
     } else {
-      set x [expr {floor(($right - $width) / 0.036) * 0.036}]
+      lassign $east_edge_grid pitch offset
+      set x [expr {floor(($right - $width - $offset) / $pitch) * $pitch + $offset}]
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] \
       -orientation [dict get $column_orient $column] -exact

@@ -9,17 +9,20 @@ set block_masters {sgu_slice}
 # ---- Floorplan ---------------------------------------------------------------
 
 # The slices sit in a row along the south edge, slice 0 westmost, with plain
-# channels between them; the top logic fills a strip across the north.
-# Channels hold no rows, so no cell lands there untapped. A few rows under
-# the slices take the buffers of the memory port pins, which would otherwise
-# be placed in the north strip and routed back down through the channels.
+# channels between them; the top logic fills a strip across the north. A
+# few rows under the slices take the buffers of the memory port pins, which
+# would otherwise be placed in the north strip and routed back down through
+# the channels.
+# The channels keep their short rows, tapped at both ends, because the
+# placement check of the open tools stops on a core that has no row at some
+# heights (rows only in the strip and under the slices).
 set core_margin    2.16
 set track_grid     {0.432 2.16}
 set slice_channel  10.8
 set strip_height   55.0
 set buffer_rows    4.32
 set macro_halo     {2.16 1.08}
-set row_min_width  14.0
+set row_min_width  6.0
 set tap_distance   25.0
 
 # The row-pointer banks stand against the north edge in the west quarter,
@@ -61,22 +64,27 @@ set slice_pins     {idx_* val_*}
 # The strip's cells take the slices' own strap pattern on M5 and M6. The top
 # mesh runs on M8 and M9, and M9 drops onto the M6 straps of the strip and
 # onto the slices' M6 pins. Via cuts get a wider pitch than the default,
-# which breaks the V6 and V8 spacing rules.
+# which breaks the V6 and V8 spacing rules. The stacks from M6 to M9 keep two
+# columns of cuts, because a stack as wide as the M9 strap leaves an M7 pad
+# over the 0.64 um that M7 may be wide. The V6 bar cuts (0.288 um) then need
+# the 0.34 um pitch for their 45 nm spacing. With so few cuts in a stack,
+# M9 takes the pitch of the M6 straps, so that every M6 strap meets an M9
+# strap of its net every 5.4 um.
 # layer  width  spacing  pitch  offset
 set grid_straps {
   M5     0.120  0.072    5.4    0.300
   M6     0.288  0.096    5.4    0.513
   M8     1.600  1.600    21.6   2.0
-  M9     1.600  1.600    21.6   2.0
+  M9     1.600  1.100    5.4    2.0
 }
 set grid_connects {
   {M1 M2} {M2 M5} {M5 M6}
-  {M6 M9 -cut_pitch 0.114}
+  {M6 M9 -cut_pitch {0.34 0.114} -max_columns 2}
   {M8 M9 -cut_pitch 0.114}
 }
 set macro_grids {
   fakeram_256x64 {{M4 M5}}
-  sgu_slice      {{M6 M9 -cut_pitch 0.114}}
+  sgu_slice      {{M6 M9 -cut_pitch {0.34 0.114} -max_columns 2}}
 }
 
 # ---- Placement and scan ------------------------------------------------------
@@ -87,6 +95,27 @@ set scan_chains {
   pclk {19}
 }
 set scan_edge west
+
+# ---- Clock tree --------------------------------------------------------------
+
+# The core clock enters at the north-west corner and the tree balances the
+# four slice clock pins, whose views carry the slices' own insertion, against
+# the top's registers. The row-pointer RAM clock pins hang on the register
+# tree. The skew limit is the top's share of the 100 ps of both levels.
+set clock_wire_layer  M5
+set clock_root_cell   BUFx12f_ASAP7_75t_L
+set clock_cells       {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_macro_cell  BUFx12f_ASAP7_75t_L
+set clock_max_skew    40
+set hung_clock_pins   {fakeram_256x64 {clk}}
+set hold_margin       5
+
+# ---- Routing -----------------------------------------------------------------
+
+set fill_cells        {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
 
 # ---- Level procedures --------------------------------------------------------
 

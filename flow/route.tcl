@@ -1,0 +1,60 @@
+# ==============================================================================
+# route.tcl
+# Global route, repair on its wires, detailed route
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+open_stage 8_clock_tree
+set ::clock_tree_built 1
+setup_design
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_propagated_clock [all_clocks]
+
+set route_dir $build_dir/9_route
+file mkdir $route_dir
+
+# ---- Global route ------------------------------------------------------------
+
+# An overflow stops the stage, with the congestion report left behind.
+global_route -congestion_report_file $route_dir/congestion.rpt -verbose
+
+# ---- Repair on the global routes ---------------------------------------------
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $route_dir/congestion_repair.rpt
+check_placement -verbose
+
+# ---- Antennas ----------------------------------------------------------------
+
+# The technology LEF of the kit has no antenna rules and the cell library
+# no diode, so the check only confirms that nothing is found.
+check_antennas -report_file $route_dir/antenna.rpt
+
+# ---- Detailed route ----------------------------------------------------------
+
+set violations_file $route_dir/violations.rpt
+detailed_route -output_drc $violations_file -verbose 1
+check_antennas -report_file $route_dir/antenna.rpt
+
+# ---- Checks ------------------------------------------------------------------
+
+check_macros
+check_supplies
+check_constraints
+save_stage 9_route
+
+set violations 0
+if {[file exists $violations_file]} {
+  set file [open $violations_file]
+  set violations [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+}
+puts "detailed route: $violations violations"
+if {$violations} {
+  error "detailed routing left $violations violations, listed in $violations_file"
+}
