@@ -168,11 +168,19 @@ proc check_constraints {} {
 # buffer alone, because a repair that splits it puts logic straight on the
 # port. The port buffers are held too, since setup repair otherwise removes
 # them, and a register then sits on a net that hold repair may not touch.
-# It is called once the clock trees stand on their ports.
+# It is called behind the port buffers and again once the clock trees stand
+# on their ports.
 proc keep_port_nets {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
   foreach port [[ord::get_db_block] getBTerms] {
     set net [$port getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [$port getName] in $clock_ports} {
       continue
     }
     $net setDoNotTouch 1
