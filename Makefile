@@ -116,9 +116,20 @@ equiv-top:   $(BUILD)/sgu_top/equiv/proved
 # ---- Views and sign-off -----------------------------------------------------
 views: views-slice
 
-signoff: place-slice views place-top
-	signoff run signoff/sgu_slice.toml
-	signoff run signoff/sgu_top.toml
+# Both levels to GDS, the sign-off of each and the project's own checks. A
+# failure of one is reported and the rest still run.
+OWN_CHECKS := check-floorplan-slice check-floorplan-top check-floorplan-fault \
+              scan-shift four-state four-state-netlist four-state-fault flat-timing
+
+# The checks are called through another name for make, so that make -n lists
+# the recipe and runs none of it.
+own_check_make = $(MAKE)
+
+signoff: final-slice views-slice final-top
+	@status=0; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
+	for check in $(OWN_CHECKS); do $(own_check_make) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 # ---- Continuous integration -------------------------------------------------
 ci:

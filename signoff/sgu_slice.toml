@@ -8,8 +8,8 @@ design  = "designs/sgu_slice.json"
 
 [files]
 synth = "build/sgu_slice/1_synth/sgu_slice.v"
-def   = "build/sgu_slice/9_final/sgu_slice.def"
-gds   = "build/sgu_slice/9_final/sgu_slice.gds"
+def   = "build/sgu_slice/10_final/sgu_slice.def"
+gds   = "build/sgu_slice/10_final/sgu_slice.gds"
 
 # ---- Modes ------------------------------------------------------------------
 
@@ -85,6 +85,13 @@ model = ["models/fakeregfile_128x64.v"]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
+
+# ---- Structure --------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_index_base[0]", "cfg_index_base[1]", "cfg_index_base[2]", "cfg_index_base[3]", "cfg_index_base[4]", "cfg_value_base[0]", "cfg_value_base[1]", "cfg_value_base[2]", "cfg_value_base[3]", "cfg_value_base[4]", "cfg_value_base[5]"]
+reason = "the index base is used in 32-byte groups and the value base is 64-byte aligned, so their low bits are never read"
 
 # ---- Scan -------------------------------------------------------------------
 

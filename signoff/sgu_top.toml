@@ -8,8 +8,8 @@ design  = "design.json"
 
 [files]
 synth = "build/sgu_top/1_synth/sgu_top.v"
-def   = "build/sgu_top/9_final/sgu_top.def"
-gds   = "build/sgu_top/9_final/sgu_top.gds"
+def   = "build/sgu_top/10_final/sgu_top.def"
+gds   = "build/sgu_top/10_final/sgu_top.gds"
 
 # ---- Modes ------------------------------------------------------------------
 
@@ -45,7 +45,7 @@ model = ["models/fakeregfile_128x64.v"]
 [[macro]]
 name = "sgu_slice"
 lef  = "build/sgu_slice/views/sgu_slice.lef"
-gds  = "build/sgu_slice/9_final/sgu_slice.gds"
+gds  = "build/sgu_slice/10_final/sgu_slice.gds"
 lib  = { slow = "build/sgu_slice/views/sgu_slice_SS.lib", typical = "build/sgu_slice/views/sgu_slice_TT.lib", fast = "build/sgu_slice/views/sgu_slice_FF.lib" }
 
 # ---- Clock-domain crossings -------------------------------------------------
@@ -66,17 +66,6 @@ scheme = "qualified"
 from   = ["u_core_regs.snapshot_q"]
 to     = ["u_apb_regs.rdata_q"]
 reason = "the snapshot is held until the acknowledge returns and is captured only after the synchronized acknowledge"
-
-# The synchronized core reset is ORed into every clock-gate enable, so that
-# gated registers are clocked while the reset is asserted, and it reaches
-# the slices' rst_n pins, where it is a synchronous input of the slice. Both
-# are driven from the release synchronizer, like the registers.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-to     = ["*.u_icg", "u_slice*"]
-modes  = ["func"]
-reason = "the synchronized core reset opens the clock gates and feeds the slices' synchronous rst_n pins"
 
 [[crossing]]
 scheme = "reset"
