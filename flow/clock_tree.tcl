@@ -151,7 +151,7 @@ read_constraints $::env(SDC_FILE)
 # ---- Repair ------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_electrical
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 

@@ -164,6 +164,16 @@ proc check_constraints {} {
   }
 }
 
+# Both modes hold the scan enables by case analysis, so the timer gives
+# their nets no slew and the repair of slew and capacitance passes them by.
+# The case analysis is lifted while those limits are repaired.
+proc repair_electrical {} {
+  set held [get_ports -quiet {scan_en scan_mode}]
+  unset_case_analysis $held
+  repair_design
+  set_case_analysis 0 $held
+}
+
 # Every port net is held as the port buffers left it, the port and its
 # buffer alone, because a repair that splits it puts logic straight on the
 # port. The port buffers are held too, since setup repair otherwise removes

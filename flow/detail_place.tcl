@@ -13,7 +13,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 buffer_ports
 keep_port_nets
-repair_design
+repair_electrical
 repair_timing -setup
 
 # ---- Legal placement ---------------------------------------------------------

@@ -22,7 +22,7 @@ global_route -congestion_report_file $route_dir/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_electrical
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
