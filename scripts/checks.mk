@@ -50,9 +50,36 @@ flat_timing = CORNER=$(1) MODE=$(2) SLICE_NETLIST=$(FINAL_sgu_slice).v TOP_NETLI
 
 .PHONY: flat-timing
 
+FLAT_CORNERS := SS TT FF
+FLAT_MODES   := func shift
+
 flat-timing: $(FINAL_sgu_slice).odb $(FINAL_sgu_top).odb
 	@mkdir -p $(BUILD)/flat
-	@status=0; for corner in SS FF; do for mode in func shift; do \
-	  $(call flat_timing,$$corner,$$mode) > $(BUILD)/flat/$${mode}_$${corner}.log 2>&1 || status=1; \
+	@for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+	  $(call flat_timing,$$corner,$$mode) > $(BUILD)/flat/$${mode}_$${corner}.log 2>&1 & \
+	done; done; wait
+	@status=0; for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
 	  grep -E '^(flat|clk insertion|FAIL|FLAT)' $(BUILD)/flat/$${mode}_$${corner}.log; \
+	  tail -n 1 $(BUILD)/flat/$${mode}_$${corner}.log | grep -q '^FLAT TIMING PASSED' || status=1; \
 	done; done; exit $$status
+
+# The check must fail on parasitics that are far too heavy, so a copy of the
+# top's SPEF with every capacitance fifty times its value is timed, and the
+# failure is required.
+FAULT_SPEF := $(BUILD)/flat/fault/sgu_top.spef
+
+$(FAULT_SPEF): $(FINAL_sgu_top).odb
+	@mkdir -p $(@D)
+	awk '/^\*CAP/ {cap = 1} /^\*(RES|END)/ {cap = 0} \
+	     cap && $$1 ~ /^[0-9]+$$/ {$$NF = $$NF * 50} {print}' $(FINAL_sgu_top).spef > $@
+	! cmp -s $(FINAL_sgu_top).spef $@
+
+.PHONY: flat-timing-fault
+
+flat-timing-fault: $(FAULT_SPEF) $(FINAL_sgu_slice).odb
+	@if CORNER=SS MODE=func SLICE_NETLIST=$(FINAL_sgu_slice).v TOP_NETLIST=$(FINAL_sgu_top).v \
+	  SLICE_SPEF=$(FINAL_sgu_slice).spef TOP_SPEF=$(FAULT_SPEF) \
+	  $(STA) -no_splash -exit scripts/flat_timing.tcl > $(BUILD)/flat/fault/func_SS.log 2>&1; then \
+	  echo "the flat timing check passed damaged parasitics"; exit 1; fi
+	grep -q "^FAIL setup slack" $(BUILD)/flat/fault/func_SS.log
+	@echo "the flat timing check rejects damaged parasitics"
