@@ -295,7 +295,7 @@ if {$design eq "sgu_slice"} {
 
 # A chain runs from scan_in[k] through the SI and QN pins of scan flops, with
 # nothing but buffers and inverters between them, to scan_out[k].
-proc next_on_chain {net {depth 3}} {
+proc next_on_chain {net {depth 16}} {
   set found {}
   set buffers {}
   foreach iterm [$net getITerms] {
