@@ -64,8 +64,8 @@ step "slice placement" make place-slice
 step "slice equivalence" make equiv-slice
 step "slice floorplan targets" make check-floorplan-slice
 step "floorplan check rejects a damaged layout" make check-floorplan-fault
-step "slice scan shift" make scan-shift-slice
-step "scan shift rejects a broken chain" make scan-shift-fault
+step "slice scan shift" make scan-shift-slice SCAN_STAGE=7_detail_place
+step "scan shift rejects a broken chain" make scan-shift-fault SCAN_STAGE=7_detail_place
 step "four-state run" make four-state
 step "four-state run rejects a lost reset" make four-state-fault
 

@@ -113,6 +113,8 @@ def main():
     parser.add_argument("level", choices=["sgu_slice", "sgu_top"])
     parser.add_argument("--build", default="build")
     parser.add_argument("--out")
+    parser.add_argument("--stage", default="10_final",
+                        help="layout stage whose netlists are shifted")
     parser.add_argument("--break-chain", type=int, metavar="CHAIN",
                         help="rewire one SI pin of this slice chain and require the failure")
     arguments = parser.parse_args()
@@ -133,11 +135,11 @@ def main():
         fail(f"no slice chain {broken}")
 
     netlists = [os.path.join(out, "sgu_slice.v")]
-    copy_netlist(os.path.join(build, "sgu_slice", "7_detail_place", "sgu_slice.v"), netlists[0],
+    copy_netlist(os.path.join(build, "sgu_slice", arguments.stage, "sgu_slice.v"), netlists[0],
                  sum(len(stages) for stages in slice_members.values()),
                  broken, slice_members.get(broken))
 
-    # The top's netlist holds the slices as black boxes, so the slice's placed
+    # The top's netlist holds the slices as black boxes, so the slice's
     # netlist stands in for all four, and chains 0 to 15 run through them.
     settings = {}
     if arguments.level == "sgu_slice":
@@ -148,7 +150,7 @@ def main():
         if sorted(top_members) != TOP_OWN_CHAINS:
             fail(f"the top has chains {sorted(top_members)}, 16 to 19 expected")
         netlists.append(os.path.join(out, "sgu_top.v"))
-        copy_netlist(os.path.join(build, "sgu_top", "7_detail_place", "sgu_top.v"), netlists[1],
+        copy_netlist(os.path.join(build, "sgu_top", arguments.stage, "sgu_top.v"), netlists[1],
                      sum(len(stages) for stages in top_members.values()))
         for chain in range(SLICES * SLICES):
             local = chain % SLICES

@@ -9,9 +9,12 @@ SIM_CHECKS  := $(BUILD)/sim
 
 export SIM_RUN SIM_THREADS
 
-# The chain tables of the stitch stage come with the placed netlists.
-SCAN_INPUTS_sgu_slice := $(BUILD)/sgu_slice/7_detail_place/sgu_slice.v
-SCAN_INPUTS_sgu_top   := $(SCAN_INPUTS_sgu_slice) $(BUILD)/sgu_top/7_detail_place/sgu_top.v
+# The chain tables of the stitch stage come with the netlists. The final
+# netlists are shifted, and CI, which builds the slice only to placement,
+# names the placed ones.
+SCAN_STAGE            ?= 10_final
+SCAN_INPUTS_sgu_slice := $(BUILD)/sgu_slice/$(SCAN_STAGE)/sgu_slice.v
+SCAN_INPUTS_sgu_top   := $(SCAN_INPUTS_sgu_slice) $(BUILD)/sgu_top/$(SCAN_STAGE)/sgu_top.v
 
 SCAN_BENCH       := tests/sgu_scan_checker.sv tests/sgu_scan_slice_tb.sv tests/sgu_scan_top_tb.sv
 FOUR_STATE_BENCH := tests/sgu_four_state_tb.sv tests/sgu_four_state_memory.sv
@@ -21,15 +24,15 @@ FOUR_STATE_BENCH := tests/sgu_four_state_tb.sv tests/sgu_four_state_memory.sv
 
 # ---- Scan shift -------------------------------------------------------------
 scan-shift-slice: $(SCAN_INPUTS_sgu_slice) $(SCAN_BENCH)
-	python3 scripts/scan_shift.py sgu_slice --build $(BUILD) --out $(SIM_CHECKS)/scan_sgu_slice
+	python3 scripts/scan_shift.py sgu_slice --build $(BUILD) --stage $(SCAN_STAGE) --out $(SIM_CHECKS)/scan_sgu_slice
 
 scan-shift-top: $(SCAN_INPUTS_sgu_top) $(SCAN_BENCH)
-	python3 scripts/scan_shift.py sgu_top --build $(BUILD) --out $(SIM_CHECKS)/scan_sgu_top
+	python3 scripts/scan_shift.py sgu_top --build $(BUILD) --stage $(SCAN_STAGE) --out $(SIM_CHECKS)/scan_sgu_top
 
 # A copy of the slice netlist with one SI pin rewired must fail on that
 # chain alone.
 scan-shift-fault: $(SCAN_INPUTS_sgu_slice) $(SCAN_BENCH)
-	python3 scripts/scan_shift.py sgu_slice --build $(BUILD) --break-chain 2 \
+	python3 scripts/scan_shift.py sgu_slice --build $(BUILD) --stage $(SCAN_STAGE) --break-chain 2 \
 	  --out $(SIM_CHECKS)/scan_sgu_slice_fault
 
 scan-shift: scan-shift-slice scan-shift-top scan-shift-fault
