@@ -48,9 +48,9 @@ signoff_run() {
 }
 
 # ---- Function checks, beside the flow ---------------------------------------
-# Each level's lock, design, bench and mutant checks run in the background
-# with four cores each while the slice is built.
-function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}
+# Each level's lock, design, bench, mutant and coverage checks run in the
+# background with four cores each while the slice is built.
+function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}
 declare -A function_pid
 for level in sgu_slice sgu_top; do
     signoff_run "${logs}/${level}_function.log" "signoff/${level}.toml" \
