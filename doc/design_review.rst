@@ -10,7 +10,7 @@ Rows R1 to R10 come from the first review and rows S1 to S3 from a second
 review of the memory-port reset and the pointer rules. Every fix is written
 into the Berberis-SGU specification or the Berberis-SGU interface
 specification. The last column names the run that covers each finding
-and its result, or says that it is planned. The table gives the findings.
+and its result. The table gives the findings.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +39,9 @@ and its result, or says that it is planned. The table gives the findings.
      - The top wires its memory ports to the slice pins through buffers
        only, the head FIFO is bypassed when empty and no spare stage is
        added, for five edges.
-     - Bench run workload (passes, ``slot_read_cycles`` 5), placed timing
-       of ``head_`` to the lane registers (run 02); routed timing planned
+     - Bench run workload (passes, ``slot_read_cycles`` 5), routed timing
+       of ``head_`` to the lane registers (run 09, top setup +45.6 ps and
+       flat setup +33.3 ps at SS)
    * - R3
      - With indices equal to element number plus 2, every group spans two
        lines and needs two tags, so 48 tags hide 96 cycles. At 150 cycles of
@@ -82,8 +83,8 @@ and its result, or says that it is planned. The table gives the findings.
      - serious
      - The clock-gate wrapper ORs the synchronized reset into the enable,
        and each reset lasts at least eight cycles of its clock.
-     - Bench run core_reset (passes); four-state simulation after reset
-       planned
+     - Bench run core_reset (passes); four-state simulation of the RTL and
+       the netlists (passes, and fails on a copy without the APB reset)
    * - R8
      - Counters in the ``pclk`` domain cannot follow the core. 16,000
        elements in 2,000 cycles span 182 ``pclk`` edges, and a one-cycle
@@ -100,7 +101,8 @@ and its result, or says that it is planned. The table gives the findings.
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` and
        ``cfg_`` are never registered at the slice boundary, and ``scan_en``
        is a buffer tree.
-     - Scan shift simulation through every chain at both levels (planned)
+     - Scan shift simulation of the final netlists through all 20 chains
+       (passes, and fails on a copy with one chain rewired)
    * - R10
      - The locked cell limits (42,000 for the slice, 32,000 for the top) are
        twice the estimates of 21,000 and 16,000.
@@ -200,6 +202,42 @@ same form.
        expansion began. The model does not represent the RTL's rule, which
        stays an open weakness of the model.
      - Bench runs workload, mixed and random; Murphi ``BURST_WAITS`` variant
+   * - L6
+     - The reset synchronizer's scan bypass was mapped to an OA222 that also
+       carries the consensus term of its data inputs, so with ``scan_mode``
+       at 0 the raw ``rst_n`` still had a timing arc to the synchronous reset
+       of about 600 top registers and clock gates.
+     - serious
+     - The bypass is built from a kit inverter and AO22, which have no such
+       term, and the timer disables the arc under the case analysis.
+     - Crossings check of the top (fails in runs 06 and 07, passes in runs
+       08 and 09)
+   * - L7
+     - The top's M6 to M9 via stacks keep two columns of cuts for the V6 and
+       V7 spacing rules. With one M9 strap of each net every 21.6 um, the
+       slices' current reached their pins through too few cuts and the top
+       dropped 4.27% against its share of 1.5%.
+     - serious
+     - M9 takes the 5.4 um pitch of the M6 straps, so that every M6 strap
+       meets an M9 strap of its net every 5.4 um.
+     - IR drop check of the top (fails in run 07, passes in runs 08 and 09)
+   * - L8
+     - Setup repair removed input port buffers and rebuilt a cone onto
+       ``desc_data[0]`` to ``[3]``, so four ports met logic directly, and a
+       register behind a held port net could not get a hold buffer (-45 ps
+       at the fast corner).
+     - moderate
+     - Port nets and their buffers are held from the moment the buffers are
+       placed, clock ports excepted.
+     - Electrical check of the top (fails in run 08, passes in run 09)
+   * - L9
+     - Both modes hold ``scan_en`` by case analysis, so the timer gave its
+       nets no slew and repair left a BUFx2 driving 38 scan-enable pins at
+       356 ps against the 320 ps limit.
+     - moderate
+     - The case analysis of the scan enables is lifted while slew and
+       capacitance are repaired.
+     - Electrical check of the top (fails in run 08, passes in run 09)
 
 
 3. Mutant survivors

@@ -545,13 +545,44 @@ scripts cover the rest:
 Each of these scripts is required to fail on a damaged input in its own
 make target: a copy of the placed slice with its east macro column turned
 (``check-floorplan-fault``), a netlist with one scan input rewired
-(``scan-shift-fault``) and an RTL copy without the APB state reset
-(``four-state-fault``). CI runs all three with the floorplan, scan shift and
-four-state checks.
+(``scan-shift-fault``), an RTL copy without the APB state reset
+(``four-state-fault``) and the top's parasitics with every capacitance
+fifty times its value (``flat-timing-fault``). CI runs the first three with
+the floorplan, scan shift and four-state checks. The flat timing check runs
+at SS, TT and FF in both modes on the final netlists and parasitics of both
+levels.
 
 10. Status
 ==========
 
-RTL freeze has not been declared. The outline joins the locked limits, and
-coverage joins the checks, at RTL freeze. No sign-off figure is reported in
-this document yet.
+The RTL is frozen from commit ``e4b764c`` on. Both levels are signed off
+on that RTL (run 09), and coverage runs in CI with the other function
+checks. A later change to the RTL or the scripts of this design is made as an
+ECO on its routed database, with its own sign-off configuration.
+
+10.1 Outlines at RTL freeze
+---------------------------
+
+The slice core is sized from the netlist after the scan swap. Its cells take
+2,711 um2, the five macros 1,405 um2 and the taps about 56 um2, so 54%
+utilization asks for about 7,720 um2. The macro column of three macros with
+their keep-outs sets a height of 108.0 um (400 rows), which gives a core of
+72.1 x 108.0 um (7,792 um2). With the 2.16 um margin on each side the slice
+outline is 74.304 x 110.16 um (8,185 um2). Placed, the core is at 55.2%, and
+with the clock tree and hold buffers at 57.1%.
+
+The top's width is four slices at a pitch of 85.104 um (the slice width and
+one 10.8 um channel), 3 x 85.104 + 74.304 = 329.6 um. Its height is the
+4.32 um of buffer rows under the slices, the slice height of 110.16 um and
+the 55 um strip, which the row grid rounds to 170.6 um. With the margins the
+top outline is 333.936 x 174.96 um (58,425 um2), an aspect ratio of 1.91:1.
+
+The table gives the outlines.
+
+=========  ======================  ======================  ===========
+Level      Core (um)               Outline (um)            Area (um2)
+=========  ======================  ======================  ===========
+sgu_slice  72.144 x 108.0          74.304 x 110.16         8,185
+sgu_top    329.616 x 170.64        333.936 x 174.96        58,425
+=========  ======================  ======================  ===========
+

@@ -26,8 +26,18 @@ Run    Level        Stage          WNS (ps)   TNS (ps)  Hold    Overflow    DRC 
 05     sgu_slice    placement      +54.3      0         n/a     0           n/a  core 74.3 x 110.2 um, 55%
 05     sgu_top      placement      +61.5      0         n/a     0           n/a  die 333.9 x 175.0 um, 67%
 06     sgu_top      synthesis      -131       -1,061    n/a     n/a         n/a  kit-cell reset bypass, not kept
+07     sgu_slice    sign-off       +21.4      0         +7.3    0           0    57%; structure fails
+07     sgu_top      sign-off       +57.6      0         +5.9    0           0    IR 4.27%, reset crossing fail
+08     sgu_top      final report   +29.6      0         -45.4   0           n/a  port buffer removed, hold miss
+08     sgu_top      sign-off       +57.7      0         +4.3    0           0    port buffers, crossing entry fail
+08     sgu_top      sign-off       +38.1      0         +4.6    0           0    scan-enable slew fails
+09     sgu_slice    sign-off       +26.4      0         +7.0    0           0    SIGNOFF PASS, 57.1%, 8,185 um2
+09     sgu_top      sign-off       +45.6      0         +4.6    0           0    SIGNOFF PASS, 69.2%, 58,425 um2
 =====  ===========  =============  =========  ========  ======  ==========  ===  ==================================
 
 Runs 03 and 04 are trials that were not kept. Their records give the
 reason. Run 05 is the first build of both levels from a clean checkout by
-make. No run has reached the clock tree, routing or DRC yet.
+make. From run 07 on, both levels are routed, the figures are the
+sign-off's at the slow corner for setup and the fast corner for hold, and
+overflow is that of global routing. Run 09 is the first in which both
+levels pass.

@@ -1,6 +1,6 @@
 # =============================================================================
 # readme_picture.tcl
-# Small picture of the placed top for the README
+# Small picture of the top for the README
 # =============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
