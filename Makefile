@@ -119,7 +119,8 @@ views: views-slice
 # Both levels to GDS, the sign-off of each and the project's own checks. A
 # failure of one is reported and the rest still run.
 OWN_CHECKS := check-floorplan-slice check-floorplan-top check-floorplan-fault \
-              scan-shift four-state four-state-netlist four-state-fault flat-timing
+              scan-shift four-state four-state-netlist four-state-fault flat-timing \
+              flat-timing-fault
 
 # The checks are called through another name for make, so that make -n lists
 # the recipe and runs none of it.
