@@ -238,6 +238,14 @@ same form.
      - The case analysis of the scan enables is lifted while slew and
        capacitance are repaired.
      - Electrical check of the top (fails in run 08, passes in run 09)
+   * - L10
+     - The plan's clock trunk from the corner to the middle of the slice row
+       was not drawn. The tree builder's own tree from the corner gives
+       95.1 ps of flat skew at the slow corner, 4.9 ps under the limit.
+     - minor
+     - None. The tree meets the insertion and skew limits at every corner,
+       and the narrow margin stays listed as open.
+     - Flat timing check (run 09, passes at SS, TT and FF)
 
 
 3. Mutant survivors

@@ -227,17 +227,25 @@ Clock       Functional period   Shift period   Source
 ``pclk``    10 ns               10 ns          west edge, with the APB port
 ==========  ==================  =============  ===================================
 
-The top builds a trunk from the corner to the middle of the slice row on M5
+The plan drew a trunk from the corner to the middle of the slice row on M5
 and M6 with large buffers, and from it a balanced tree to the four slice
-clock pins and to the top registers. Each slice clock pin is at the middle of
-the slice's north edge, about 345 um of routing from the corner for slice 3.
-SRAM clock pins are taps of the register tree.
+clock pins and to the top registers. The top's tree is built by the tree
+builder from the corner port instead, with M5 wire estimates and BUFx12f,
+BUFx8 and BUFx4 buffers. It balances the four slice clock pins, whose timing
+views carry the slices' own insertion, against the top's registers, and no
+separate trunk is drawn. Each slice clock pin is at the middle of the slice's
+north edge, about 345 um of routing from the corner for slice 3. SRAM clock
+pins at both levels are taken off the tree while it is built and hung on a
+buffer of their own, fed from the nearest ungated leaf of the register
+tree.
 
 The insertion delay at the slow corner is limited to 600 ps and the skew
 over all registers of both levels to 100 ps. The budget is 300 ps from the
 port to a slice clock pin and 250 ps inside the slice, which leaves 50 ps of
 margin. Both figures are measured on the flat design at all corners, because
-the sign-off of each level sees only the registers of that level.
+the sign-off of each level sees only the registers of that level. At the
+slow corner the built trees give 246 to 341 ps of insertion and 95.1 ps of
+skew over every register and SRAM clock pin of both levels (run 09).
 
 4.2 Resets
 ----------

@@ -51,6 +51,8 @@ fast one.
 - The top's IR drop (1.47% against 1.5%) and the flat clock skew at the slow
   corner (95.1 ps against 100 ps) leave little margin, and flat hold at the
   fast corner (+4.5 ps) is just under the 5 ps margin the flow repairs to.
+- The top's clock tree is the tree builder's from the corner port, not the
+  trunk that the plan drew (design review, finding L10).
 - The unit has 71,837 logic cells against the planned 100,000, because the
   slice synthesizes to 13,893 cells with `TRACKER_ENTRIES` at its largest
   value of 48 (see the design review, finding L4).
