@@ -23,7 +23,7 @@ build. The RTL is frozen at commit `e4b764c`.
 
 The figures come from run 09 in `runs/`, a build of commit `e4b764c`,
 unless another run is named. Timing figures are the sign-off's, with
-extracted parasitics and 5% OCV; setup is at the slow corner and hold at the
+extracted parasitics and 5% OCV. Setup is at the slow corner and hold at the
 fast one.
 
 | Target | Limit | Measured | Source |
