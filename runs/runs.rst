@@ -33,6 +33,7 @@ Run    Level        Stage          WNS (ps)   TNS (ps)  Hold    Overflow    DRC 
 08     sgu_top      sign-off       +38.1      0         +4.6    0           0    scan-enable slew fails
 09     sgu_slice    sign-off       +26.4      0         +7.0    0           0    SIGNOFF PASS, 57.1%, 8,185 um2
 09     sgu_top      sign-off       +45.6      0         +4.6    0           0    SIGNOFF PASS, 69.2%, 58,425 um2
+10     both         make signoff   +26.4      0         +4.6    0           0    clean checkout, both PASS
 =====  ===========  =============  =========  ========  ======  ==========  ===  ==================================
 
 Runs 03 and 04 are trials that were not kept. Their records give the
@@ -40,4 +41,5 @@ reason. Run 05 is the first build of both levels from a clean checkout by
 make. From run 07 on, both levels are routed, the figures are the
 sign-off's at the slow corner for setup and the fast corner for hold, and
 overflow is that of global routing. Run 09 is the first in which both
-levels pass.
+levels pass, and run 10 repeats it from a clean checkout with make signoff.
+Run 10 gives the slice's setup and the top's hold, the worse of each.

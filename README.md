@@ -17,7 +17,8 @@ M9 grid over the slices.
 
 **Status: signed off.** A whole sign-off run of each level gave SIGNOFF PASS
 (run 09, commit `e4b764c`), and the project's own checks pass on the same
-build. The RTL is frozen at commit `e4b764c`.
+build. `make signoff` from a clean checkout repeated it (run 10, commit
+`6fe1f5a`). The RTL is frozen at commit `e4b764c`.
 
 ## Targets
 
