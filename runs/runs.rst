@@ -42,4 +42,4 @@ make. From run 07 on, both levels are routed, the figures are the
 sign-off's at the slow corner for setup and the fast corner for hold, and
 overflow is that of global routing. Run 09 is the first in which both
 levels pass, and run 10 repeats it from a clean checkout with make signoff.
-Run 10 gives the slice's setup and the top's hold, the worse of each.
+Its row gives the worse level's figure, the slice's setup and the top's hold.
