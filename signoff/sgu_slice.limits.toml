@@ -1,7 +1,7 @@
 # sgu_slice: the specification's limits for one gather slice
 kind = "block"
 kit = "asap7"
-cells = 42000
+cells = 28000
 
 [[timing.clock]]
 name = "clk"
@@ -23,4 +23,8 @@ top_supply_layer = "M6"
 macro_mw.fakeregfile_128x64 = 2.5
 
 [limits]
-ir_drop_pct = 1.5
+ir_drop_pct = 1.2
+
+[[goal]]
+figure = "die_area_um2"
+max = 8200

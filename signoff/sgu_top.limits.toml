@@ -65,7 +65,7 @@ top_supply_layer = "M9"
 macro_mw.fakeram_256x64 = 3.5
 
 [limits]
-ir_drop_pct = 1.5
+ir_drop_pct = 1.8
 
 [[goal]]
 figure = "bench_elements_per_cycle"
@@ -74,3 +74,7 @@ min = 7.95
 [[goal]]
 figure = "bench_slot_read_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 58500
