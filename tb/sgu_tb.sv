@@ -663,9 +663,11 @@ module sgu_tb;
 
     // reordered, interleaved and late returns
     index_config = '{latency_min: 5, latency_max: 60, late_percent: 10, late_latency: 250,
-                     reorder: 1, interleave: 1, ready_percent: 80, reset_delay: 0};
+                     reorder: 1, interleave: 1, ready_percent: 80, reset_delay: 0,
+                     withhold_quiet: 16};
     value_config = '{latency_min: 5, latency_max: 80, late_percent: 10, late_latency: 300,
-                     reorder: 1, interleave: 1, ready_percent: 80, reset_delay: 0};
+                     reorder: 1, interleave: 1, ready_percent: 80, reset_delay: 0,
+                     withhold_quiet: 16};
 
     random_rows(7, 2400, 1, 40, pointers);
     d = make_descriptor(pointers.size() - 1);
@@ -677,7 +679,58 @@ module sgu_tb;
     fill_sequential(d, pointers[0], pointers[pointers.size() - 1], 1);
     run_checked("reordered odd sequential", d, pointers);
 
+    run_held_returns();
     check_counters("memory");
+  endtask
+
+  // A slot half marked as arrived while its value is still out is read
+  // before its data is written. Each case below withholds one element's value
+  // request at the far end to give such a read time to happen.
+  task automatic run_held_returns();
+    descriptor_t d;
+    longint      pointers[$];
+    workload_t   load;
+    int          withheld;
+
+    index_config = '{latency_min: 3, latency_max: 3, late_percent: 0, late_latency: 0,
+                     reorder: 0, interleave: 0, ready_percent: 100, reset_delay: 0,
+                     withhold_quiet: 8};
+    value_config = index_config;
+    withheld     = far_end_withheld[SLICES];
+
+    // one element of slice 0's first group held while the slice runs on
+    // until its value ring is full
+    random_rows(0, 2560, 16, 40, pointers);
+    d = make_descriptor(pointers.size() - 1);
+    fill_scattered(d, pointers[0], pointers[pointers.size() - 1]);
+    withhold_words[value_address(d, model.index_of(d, 4))] = 1;
+    run_checked("held for a ring turn", d, pointers);
+    note($sformatf("ring turn: %0d value requests of slice 0 taken while element 4 was held",
+                   far_end_taken_while_withheld[SLICES]));
+
+    // Single-slot descriptors give slice 0 one group each. While the slice
+    // waits for the next one, its index buffer still holds the mask of the
+    // group 32 before. The slot position changes every 32 groups, so that
+    // mask never covers the next slot, and over 17 x 32 groups every value
+    // ring position meets each slot half with that half withheld.
+    for (int number = 0; number < 17 * 32; number++) begin
+      int half_turn;
+      int position;
+      int held;
+      half_turn = number / 32;
+      position  = (half_turn + half_turn / 2) % 4;
+      held      = 2 * position + int'(half_turn > 8);
+      d = make_descriptor(1);
+      fill_scattered(d, longint'(2 * position), longint'(2 * position + 2));
+      withhold_words[value_address(d, model.index_of(d, longint'(held)))] = 1;
+      enqueue(d, '{longint'(2 * position), longint'(2 * position + 2)}, load);
+    end
+    wait_idle();
+
+    withheld = far_end_withheld[SLICES] - withheld;
+    if (withheld != 1 + 17 * 32 || withhold_words.size() != 0)
+      fail($sformatf("held returns: %0d requests withheld, %0d expected, %0d words never requested",
+                     withheld, 1 + 17 * 32, withhold_words.size()));
   endtask
 
   // ---- Test: errors ---------------------------------------------------------
@@ -1096,9 +1149,11 @@ module sgu_tb;
     workload_t   load;
 
     index_config = '{latency_min: 0, latency_max: 50, late_percent: 5, late_latency: 200,
-                     reorder: 1, interleave: 1, ready_percent: 90, reset_delay: random_range(0, 30)};
+                     reorder: 1, interleave: 1, ready_percent: 90, reset_delay: random_range(0, 30),
+                     withhold_quiet: 16};
     value_config = '{latency_min: 0, latency_max: 60, late_percent: 5, late_latency: 220,
-                     reorder: 1, interleave: 0, ready_percent: 90, reset_delay: random_range(0, 30)};
+                     reorder: 1, interleave: 0, ready_percent: 90, reset_delay: random_range(0, 30),
+                     withhold_quiet: 16};
     for (int lane = 0; lane < LANES; lane++)
       lane_ready_percent[lane] = random_range(50, 100);
     rowptr_gap_percent = random_range(0, 50);

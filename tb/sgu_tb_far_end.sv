@@ -39,6 +39,7 @@ module sgu_tb_far_end #(
     int                  beats;
     int                  sent;
     longint              due;
+    bit                  withheld;
   } request_t;
 
   request_t            pending[$];
@@ -55,6 +56,7 @@ module sgu_tb_far_end #(
   logic [TAG_BITS-1:0] held_tag;
   longint              requests_taken;
   longint              beats_sent;
+  longint              last_request_cycle;
 
   far_end_config_t settings;
 
@@ -97,16 +99,53 @@ module sgu_tb_far_end #(
     if (chance(settings.late_percent))
       latency = settings.late_latency;
 
-    request.address = req_addr;
-    request.tag     = req_tag;
-    request.beats   = int'(req_len) + 1;
-    request.sent    = 0;
-    request.due     = cycle + longint'(latency);
+    request.address  = req_addr;
+    request.tag      = req_tag;
+    request.beats    = int'(req_len) + 1;
+    request.sent     = 0;
+    request.due      = cycle + longint'(latency);
+    request.withheld = 0;
+
+    // withheld return
+    if (IS_VALUE)
+      for (int word = 0; word < 2 * request.beats; word++)
+        if (withhold_words.exists(req_addr + 48'(8 * word))) begin
+          withhold_words.delete(req_addr + 48'(8 * word));
+          request.withheld = 1;
+        end
+    if (request.withheld)
+      far_end_withheld[PORT_NUMBER]++;
+    else if (withholding())
+      far_end_taken_while_withheld[PORT_NUMBER]++;
+
     pending.push_back(request);
     requests_taken++;
+    last_request_cycle = cycle;
     far_end_last_tag[PORT_NUMBER] = int'(req_tag);
     if (pending.size() > far_end_most_requests[PORT_NUMBER])
       far_end_most_requests[PORT_NUMBER] = pending.size();
+  endfunction
+
+  // ---- Withheld return ------------------------------------------------------
+  function automatic bit withholding();
+    foreach (pending[p])
+      if (pending[p].withheld)
+        return 1;
+    return 0;
+  endfunction
+
+  // The slice can go no further without a withheld tag once every other
+  // request has returned and no new one has come for withhold_quiet cycles.
+  function automatic void release_withheld();
+    foreach (pending[p])
+      if (!pending[p].withheld)
+        return;
+    if (cycle - last_request_cycle < longint'(settings.withhold_quiet))
+      return;
+    foreach (pending[p]) begin
+      pending[p].withheld = 0;
+      pending[p].due      = cycle;
+    end
   endfunction
 
   // ---- Beat choice ----------------------------------------------------------
@@ -118,11 +157,15 @@ module sgu_tb_far_end #(
       return -1;
     if (current >= 0 && !settings.interleave)
       return current;
-    if (!settings.reorder)
-      return (pending[0].due <= cycle) ? 0 : -1;
+    if (!settings.reorder) begin
+      foreach (pending[p])
+        if (!pending[p].withheld)
+          return (pending[p].due <= cycle) ? p : -1;
+      return -1;
+    end
 
     foreach (pending[p])
-      if (pending[p].due <= cycle)
+      if (pending[p].due <= cycle && !pending[p].withheld)
         ready.push_back(p);
     if (ready.size() == 0)
       return -1;
@@ -147,8 +190,11 @@ module sgu_tb_far_end #(
     held_tag       = '0;
     requests_taken = 0;
     beats_sent     = 0;
-    far_end_most_requests[PORT_NUMBER] = 0;
-    far_end_last_tag[PORT_NUMBER]      = 0;
+    last_request_cycle = 0;
+    far_end_most_requests[PORT_NUMBER]        = 0;
+    far_end_last_tag[PORT_NUMBER]             = 0;
+    far_end_withheld[PORT_NUMBER]             = 0;
+    far_end_taken_while_withheld[PORT_NUMBER] = 0;
     for (int tag = 0; tag < TAGS; tag++)
       outstanding[tag] = 0;
 
@@ -210,6 +256,9 @@ module sgu_tb_far_end #(
       req_ready = !in_reset && (!ready_waits_for_valid || req_valid === 1'b1)
                   && chance(settings.ready_percent);
 
+      if (!in_reset && withholding())
+        release_withheld();
+
       if (!in_reset && credits > 0) begin
         int chosen;
         chosen = choose_beat();
@@ -247,7 +296,8 @@ module sgu_tb_far_end #(
       @(posedge clk);
     if (outstanding[tag])
       fail($sformatf("%s%0d: stray tag %0d is outstanding", PORT, SLICE, tag));
-    pending.push_back('{address: 48'h0000_0BAD_0000, tag: tag, beats: 1, sent: 0, due: cycle});
+    pending.push_back('{address: 48'h0000_0BAD_0000, tag: tag, beats: 1, sent: 0, due: cycle,
+                        withheld: 0});
     outstanding[tag] = 1;
   endtask
 

@@ -25,10 +25,12 @@ package sgu_tb_pkg;
 
   // ---- Far-end settings and state ------------------------------------------
   // Ports 0 to 3 are the index ports of slices 0 to 3, ports 4 to 7 the value ports.
-  bit far_end_busy          [2 * SLICES];
-  int far_end_requests      [2 * SLICES];
-  int far_end_most_requests [2 * SLICES];
-  int far_end_last_tag      [2 * SLICES];
+  bit far_end_busy                 [2 * SLICES];
+  int far_end_requests             [2 * SLICES];
+  int far_end_most_requests        [2 * SLICES];
+  int far_end_last_tag             [2 * SLICES];
+  int far_end_withheld             [2 * SLICES];
+  int far_end_taken_while_withheld [2 * SLICES];
 
   typedef struct {
     int latency_min;
@@ -39,6 +41,7 @@ package sgu_tb_pkg;
     bit interleave;
     int ready_percent;
     int reset_delay;
+    int withhold_quiet;
   } far_end_config_t;
 
   far_end_config_t index_config;
@@ -47,6 +50,11 @@ package sgu_tb_pkg;
   // When set, request ready rises only while a request is offered, which a
   // far end may do.
   bit ready_waits_for_valid;
+
+  // A value request that carries one of these words is withheld, once for
+  // each word, until nothing else is left to return and no request has come
+  // for withhold_quiet cycles. The other tags keep returning meanwhile.
+  bit withhold_words [logic [47:0]];
 
   // ---- Lane and stream settings ---------------------------------------------
   int lane_ready_percent [8];
@@ -102,7 +110,8 @@ package sgu_tb_pkg;
   function automatic void set_defaults();
     far_end_config_t standard;
     standard = '{latency_min: 40, latency_max: 40, late_percent: 0, late_latency: 0,
-                 reorder: 0, interleave: 0, ready_percent: 100, reset_delay: 0};
+                 reorder: 0, interleave: 0, ready_percent: 100, reset_delay: 0,
+                 withhold_quiet: 16};
     index_config          = standard;
     value_config          = standard;
     lane_ready_percent    = '{default: 100};
@@ -115,6 +124,7 @@ package sgu_tb_pkg;
     last_progress_cycle   = 0;
     error_count           = 0;
     cycle                 = 0;
+    withhold_words.delete();
   endfunction
 
 endpackage
