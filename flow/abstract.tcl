@@ -4,13 +4,14 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
-open_stage 10_final
+set final_stage $::env(FINAL_STAGE)
+open_stage $final_stage
 
 # ---- Constraints for the view ------------------------------------------------
 
 # The timing model would count an input's driving cell into every arc, so
 # the view is written from a copy of the constraints without driving cells.
-set views_dir $::env(VIEWS_DIR)
+set views_dir $build_dir/views
 file mkdir $views_dir
 set source [open $::env(SDC_FILE)]
 set copy   [open $views_dir/${design}_view_$corner.sdc w]
@@ -27,9 +28,32 @@ set_propagated_clock [all_clocks]
 
 # ---- Views -------------------------------------------------------------------
 
-# The arcs carry the routed clock tree and the extracted wires.
-read_spef $build_dir/10_final/$design.spef
+# The arcs carry the routed clock tree and the extracted wires. At the top
+# they also carry the slices' own views of the same corner.
+read_spef $build_dir/$final_stage/$design.spef
 write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+}
+
+# ---- Register clock latency --------------------------------------------------
+
+# The earliest and latest clock arrival at the registers and macros of the
+# level, clock gates left out, at the slow corner from its clock port. The
+# top aligns its own registers with a slice's by these figures.
+if {$corner eq "SS"} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical {*/CLK */clk */rclk */wclk}] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set value [get_property $pin arrival_max_rise]
+    if {[string is double -strict $value]} {
+      lappend arrivals $value
+    }
+  }
+  set file [open $views_dir/${design}_clock_$corner.txt w]
+  puts $file [format "registers %d earliest %.1f latest %.1f" [llength $arrivals] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  close $file
 }

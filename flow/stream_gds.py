@@ -50,5 +50,10 @@ if missing:
     print("stream_gds: no layout for " + " ".join(sorted(missing)))
     sys.exit(1)
 
-layout.write(output)
+# The library and each cell record the time of writing. Those times are
+# written as zero, so that the same layout always gives the same file.
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(output, save)
 print("stream_gds: wrote %s with %d cells" % (output, len(top.called_cells())))
