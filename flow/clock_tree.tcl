@@ -37,6 +37,9 @@ puts "clock tree: [llength $hung] macro clock pins held back"
 
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+if {[info exists trunk_cell]} {
+  source $flow_dir/clock_trunk.tcl
+}
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells \
   -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
@@ -140,6 +143,17 @@ dict for {name entries} $pins_by_macro {
   puts [format "clock tree: %s on clkbuf_macro_%d, fed from %s" $name $count [$feed getName]]
   incr count
 }
+
+# ---- Branch balance ----------------------------------------------------------
+
+if {[info exists trunk_cell]} {
+  balance_branches [branch_groups]
+}
+
+# ---- Scan order by clock leaf ---------------------------------------------------
+
+source $flow_dir/scan_reorder.tcl
+reorder_scan_chains [concat {*}[dict values $scan_chains]]
 
 # ---- Port budgets behind the tree ---------------------------------------------
 

@@ -9,7 +9,7 @@ OPENROAD    ?= openroad
 CORNER      ?= SS
 
 LAYOUT_STAGES := 2_floorplan 3_power_grid 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place \
-                 8_clock_tree 9_route 10_final
+                 8_clock_tree 9_route 10_eco 11_final
 
 script_2_floorplan    := floorplan
 script_3_power_grid   := power_grid
@@ -19,7 +19,8 @@ script_6_scan_stitch  := scan_stitch
 script_7_detail_place := detail_place
 script_8_clock_tree   := clock_tree
 script_9_route        := route
-script_10_final       := final
+script_10_eco         := eco
+script_11_final       := final
 
 previous_3_power_grid   := 2_floorplan
 previous_4_scan_swap    := 3_power_grid
@@ -28,12 +29,19 @@ previous_6_scan_stitch  := 5_global_place
 previous_7_detail_place := 6_scan_stitch
 previous_8_clock_tree   := 7_detail_place
 previous_9_route        := 8_clock_tree
-previous_10_final       := 9_route
+previous_10_eco         := 9_route
+previous_11_final       := 10_eco
+
+FINAL_STAGE := 11_final
+
+more_inputs_8_clock_tree := flow/clock_trunk.tcl flow/clock_balance.tcl flow/scan_reorder.tcl
+more_inputs_10_eco       := flow/clock_balance.tcl
 
 # Stages behind the clock tree time the slow and the fast corner together.
 corners_8_clock_tree := SS FF
 corners_9_route      := SS FF
-corners_10_final     := SS FF
+corners_10_eco       := SS FF
+corners_11_final     := SS FF
 
 # ---- Inputs of each level ----------------------------------------------------
 
@@ -45,7 +53,8 @@ SDC_sgu_top       ?= constraints/sgu_top_func.sdc
 SLICE_VIEWS     := $(BUILD)/sgu_slice/views
 SLICE_VIEW_LEF  := $(SLICE_VIEWS)/sgu_slice.lef
 VIEWS_sgu_slice :=
-VIEWS_sgu_top   := $(SLICE_VIEW_LEF) $(foreach corner,SS TT FF,$(SLICE_VIEWS)/sgu_slice_$(corner).lib)
+VIEWS_sgu_top   := $(SLICE_VIEW_LEF) $(SLICE_VIEWS)/sgu_slice_clock_SS.txt \
+                   $(foreach corner,SS TT FF,$(SLICE_VIEWS)/sgu_slice_$(corner).lib)
 
 checkpoint = $(BUILD)/$(1)/$(2)/$(1).odb
 stage_env  = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(NETLIST_$(1)) \
@@ -60,7 +69,7 @@ stage_input = $(if $(previous_$(2)),$(call checkpoint,$(1),$(previous_$(2))),$(N
 
 define layout_stage
 $(BUILD)/$(1)/$(2)/inputs.sha: $(call stage_input,$(1),$(2)) flow/$(script_$(2)).tcl \
-    flow/common.tcl flow/$(1).tcl $(SDC_$(1)) $(VIEWS_$(1)) FORCE
+    $(more_inputs_$(2)) flow/common.tcl flow/$(1).tcl $(SDC_$(1)) $(VIEWS_$(1)) FORCE
 	$$(call update_stamp,$(1) $(2) $(CORNER) $(corners_$(2)))
 
 $(call checkpoint,$(1),$(2)): $(BUILD)/$(1)/$(2)/inputs.sha
@@ -77,7 +86,7 @@ $(foreach level,sgu_slice sgu_top,$(foreach stage,$(LAYOUT_STAGES),\
 # Each corner's timing view is written in a session of its own, because with
 # several corners loaded every view takes the slow clock to output. The views
 # come from the final slice, so that the top sees its routed clock tree.
-$(SLICE_VIEWS)/inputs_%.sha: $(call checkpoint,sgu_slice,10_final) flow/abstract.tcl \
+$(SLICE_VIEWS)/inputs_%.sha: $(call checkpoint,sgu_slice,$(FINAL_STAGE)) flow/abstract.tcl \
     flow/common.tcl flow/sgu_slice.tcl $(SDC_sgu_slice) FORCE
 	$(call update_stamp,$*)
 
@@ -88,7 +97,7 @@ $(SLICE_VIEWS)/sgu_slice_%.lib: $(SLICE_VIEWS)/inputs_%.sha
 	@$(call stage_env,sgu_slice) CORNER=$* $(PNR) flow/abstract.tcl > $(SLICE_VIEWS)/abstract_$*.log 2>&1 \
 	  || { tail -n 40 $(SLICE_VIEWS)/abstract_$*.log; rm -f $@; exit 1; }
 
-$(SLICE_VIEW_LEF): $(SLICE_VIEWS)/sgu_slice_SS.lib
+$(SLICE_VIEW_LEF) $(SLICE_VIEWS)/sgu_slice_clock_SS.txt: $(SLICE_VIEWS)/sgu_slice_SS.lib
 
 # ---- GDS ---------------------------------------------------------------------
 
@@ -102,7 +111,7 @@ CELL_LEFS   := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS    := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 EMPTY_CELLS := fakeregfile_* fakeram_*
 
-final_file = $(BUILD)/$(1)/10_final/$(1).$(2)
+final_file = $(BUILD)/$(1)/$(FINAL_STAGE)/$(1).$(2)
 
 GDS_LEFS_sgu_slice  := $(CELL_LEFS) $(PLATFORM)/lef/fakeregfile_128x64.lef
 GDS_LEFS_sgu_top    := $(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x64.lef $(SLICE_VIEW_LEF)
@@ -110,17 +119,17 @@ GDS_INPUTS_sgu_slice := $(CELL_GDS)
 GDS_INPUTS_sgu_top   := $(call final_file,sgu_slice,gds) $(CELL_GDS)
 
 define gds_rule
-$(call final_file,$(1),gds): $(call checkpoint,$(1),10_final) flow/stream_gds.py $(GDS_INPUTS_$(1))
+$(call final_file,$(1),gds): $(call checkpoint,$(1),$(FINAL_STAGE)) flow/stream_gds.py $(GDS_INPUTS_$(1))
 	@echo "gds $(1)"
 	@$(KLAYOUT) -zz -r flow/stream_gds.py \
 	  -rd technology_file=$(PLATFORM)/KLayout/asap7.lyt \
 	  -rd design_def=$(call final_file,$(1),def) \
-	  -rd lef_files="$(GDS_LEFS_$(1))" \
+	  -rd lef_files="$(abspath $(GDS_LEFS_$(1)))" \
 	  -rd gds_files="$(GDS_INPUTS_$(1))" \
 	  -rd empty_cells="$(EMPTY_CELLS)" \
-	  -rd output=$$@ > $(BUILD)/$(1)/10_final/stream_gds.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/$(1)/10_final/stream_gds.log; rm -f $$@; exit 1; }
-	@tail -n 1 $(BUILD)/$(1)/10_final/stream_gds.log
+	  -rd output=$$@ > $(BUILD)/$(1)/$(FINAL_STAGE)/stream_gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/$(FINAL_STAGE)/stream_gds.log; rm -f $$@; exit 1; }
+	@tail -n 1 $(BUILD)/$(1)/$(FINAL_STAGE)/stream_gds.log
 endef
 
 $(foreach level,sgu_slice sgu_top,$(eval $(call gds_rule,$(level))))
@@ -138,7 +147,7 @@ $(call picture,$(1),$(2)): $(call checkpoint,$(1),$(2)) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $$(@:.png=_picture.log) 2>&1
 endef
 
-$(foreach level,sgu_slice sgu_top,$(foreach stage,7_detail_place 10_final,\
+$(foreach level,sgu_slice sgu_top,$(foreach stage,7_detail_place $(FINAL_STAGE),\
   $(eval $(call picture_rule,$(level),$(stage)))))
 
 # ---- Targets -----------------------------------------------------------------
@@ -146,7 +155,7 @@ $(foreach level,sgu_slice sgu_top,$(foreach stage,7_detail_place 10_final,\
 .PHONY: floorplan-slice floorplan-top power-grid-slice power-grid-top \
         scan-swap-slice scan-swap-top global-place-slice global-place-top \
         scan-stitch-slice scan-stitch-top place-slice place-top \
-        clock-tree-slice clock-tree-top route-slice route-top final-slice final-top \
+        clock-tree-slice clock-tree-top route-slice route-top eco-slice eco-top final-slice final-top \
         views-slice picture-slice picture-top
 
 floorplan-slice:    $(call checkpoint,sgu_slice,2_floorplan)
@@ -165,8 +174,30 @@ clock-tree-slice:   $(call checkpoint,sgu_slice,8_clock_tree)
 clock-tree-top:     $(call checkpoint,sgu_top,8_clock_tree)
 route-slice:        $(call checkpoint,sgu_slice,9_route)
 route-top:          $(call checkpoint,sgu_top,9_route)
-final-slice:        $(call final_file,sgu_slice,gds) $(call picture,sgu_slice,10_final)
-final-top:          $(call final_file,sgu_top,gds) $(call picture,sgu_top,10_final)
+eco-slice:          $(call checkpoint,sgu_slice,10_eco)
+eco-top:            $(call checkpoint,sgu_top,10_eco)
+final-slice:        $(call final_file,sgu_slice,gds) $(call picture,sgu_slice,$(FINAL_STAGE))
+final-top:          $(call final_file,sgu_top,gds) $(call picture,sgu_top,$(FINAL_STAGE))
 views-slice:        $(foreach corner,SS TT FF,$(SLICE_VIEWS)/sgu_slice_$(corner).lib)
-picture-slice:      $(call picture,sgu_slice,10_final)
-picture-top:        $(call picture,sgu_top,10_final)
+picture-slice:      $(call picture,sgu_slice,$(FINAL_STAGE))
+picture-top:        $(call picture,sgu_top,$(FINAL_STAGE))
+
+# ---- README pictures ---------------------------------------------------------
+
+# The routed levels with the supply grid, fill and signal wires hidden. They
+# are copied into doc/images by hand, with the run that drew them named in
+# the README.
+PICTURES := $(BUILD)/pictures
+
+define readme_picture_rule
+$(PICTURES)/$(1)_routed.png: $(call checkpoint,$(1),$(FINAL_STAGE)) scripts/readme_picture.tcl
+	@mkdir -p $$(@D)
+	DEF_FILE=$(call final_file,$(1),def) IMAGE_FILE=$$@ IMAGE_WIDTH=$(2) MACRO_LEFS="$(PICTURE_LEFS_$(1))" \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit scripts/readme_picture.tcl > $$(@:.png=.log) 2>&1
+endef
+
+$(eval $(call readme_picture_rule,sgu_top,1200))
+$(eval $(call readme_picture_rule,sgu_slice,600))
+
+.PHONY: pictures
+pictures: $(PICTURES)/sgu_top_routed.png $(PICTURES)/sgu_slice_routed.png

@@ -98,10 +98,19 @@ set scan_edge west
 
 # ---- Clock tree --------------------------------------------------------------
 
-# The core clock enters at the north-west corner and the tree balances the
-# four slice clock pins, whose views carry the slices' own insertion, against
-# the top's registers. The row-pointer RAM clock pins hang on the register
-# tree. The skew limit is the top's share of the 100 ps of both levels.
+# The core clock enters at the north-west corner. A trunk takes it to a
+# point above the middle of the slice row, from which an H reaches the four
+# slice clock pins and another the taps of the north strip's columns (see
+# clock_trunk.tcl). The tree builder builds the leaves under the taps, and
+# the row-pointer RAM clock pins hang on those leaves. The skew limit is the
+# top's share of the 100 ps of both levels.
+set trunk_cell        BUFx12f_ASAP7_75t_L
+set trunk_step        75.0
+set trunk_port_gap    3.0
+set trunk_row_gap     3.0
+set balance_cell      BUFx4_ASAP7_75t_L
+set balance_step      26.0
+set balance_rounds    12
 set clock_wire_layer  M5
 set clock_root_cell   BUFx12f_ASAP7_75t_L
 set clock_cells       {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
@@ -109,6 +118,10 @@ set clock_macro_cell  BUFx12f_ASAP7_75t_L
 set clock_max_skew    40
 set hung_clock_pins   {fakeram_256x64 {clk}}
 set hold_margin       5
+
+# ---- ECO -----------------------------------------------------------------------
+
+set eco_hold_rebuild  1
 
 # ---- Routing -----------------------------------------------------------------
 

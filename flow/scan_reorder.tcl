@@ -1,0 +1,128 @@
+# ==============================================================================
+# scan_reorder.tcl
+# Scan chains reordered by clock leaf
+# ==============================================================================
+
+# A shift path between two flops on one leaf of the clock tree shares the
+# whole clock path, and needs no hold buffer. Between leaves it does about
+# one time in three, so once the tree stands the flops of each chain are
+# taken leaf by leaf, in the order in which the chain first reaches each
+# leaf. The first and last stage of a chain and every synchronizer pair stay
+# where they are, so the ports and the chain lengths do not change.
+
+proc scan_loads {net pin} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq $pin && [string match SDFH* [[$inst getMaster] getName]]} {
+      lappend found $iterm
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL"} {
+        lappend found {*}[scan_loads $next $pin]
+      }
+    }
+  }
+  return $found
+}
+
+proc chain_flops {bit} {
+  set port [[ord::get_db_block] findBTerm "scan_in\[$bit\]"]
+  set flops {}
+  set loads [scan_loads [$port getNet] SI]
+  while {[llength $loads] == 1} {
+    set flop [[lindex $loads 0] getInst]
+    if {$flop in $flops} {
+      error "scan chain $bit loops at [$flop getName]"
+    }
+    lappend flops $flop
+    set loads [scan_loads [[$flop findITerm QN] getNet] SI]
+  }
+  if {[llength $loads] > 1} {
+    error "scan chain $bit forks after [[lindex $flops end] getName]"
+  }
+  return $flops
+}
+
+proc drop_dangling {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$loads || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return
+    }
+    set cell [$driver getInst]
+    set next [[$cell findITerm A] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+proc reorder_scan_chains {bits} {
+  set moved 0
+  set removed {}
+  foreach bit $bits {
+    set flops [chain_flops $bit]
+
+    # Units: a flop that also feeds the next one's data input stays before it.
+    set units {}
+    set unit  {}
+    foreach flop $flops {
+      if {[llength $unit]} {
+        set last [lindex $unit end]
+        if {[$flop findITerm D] ni [scan_loads [[$last findITerm QN] getNet] D]} {
+          lappend units $unit
+          set unit {}
+        }
+      }
+      lappend unit $flop
+    }
+    lappend units $unit
+
+    set rank [dict create]
+    set keyed {}
+    foreach unit [lrange $units 1 end-1] {
+      set leaf [[[lindex $unit 0] findITerm CLK] getNet]
+      if {![dict exists $rank $leaf]} {
+        dict set rank $leaf [dict size $rank]
+      }
+      lappend keyed [list [dict get $rank $leaf] $unit]
+    }
+    set middle [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+    set order  [concat [list [lindex $units 0]] $middle [list [lindex $units end]]]
+
+    set previous ""
+    foreach unit $order {
+      set first [lindex $unit 0]
+      if {$previous ne ""} {
+        set si   [$first findITerm SI]
+        set feed [[$previous findITerm QN] getNet]
+        if {[$si getNet] ne $feed} {
+          lappend removed [[$si getNet] getName]
+          $si disconnect
+          $si connect $feed
+          incr moved
+        }
+      }
+      set previous [lindex $unit end]
+    }
+    if {[llength [chain_flops $bit]] != [llength $flops]} {
+      error "scan chain $bit changed length while reordered"
+    }
+  }
+  foreach name [lsort -unique $removed] {
+    drop_dangling [[ord::get_db_block] findNet $name]
+  }
+  puts "scan reorder: $moved scan inputs moved in chains $bits"
+}
