@@ -59,6 +59,8 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/sim_checks.mk
 -include model/model.mk
+include flow/views.mk
+include scripts/accuracy.mk
 
 # ---- Content stamps ---------------------------------------------------------
 # A stage reruns when the content of its inputs changes, not their dates. Its
@@ -120,13 +122,13 @@ views: views-slice
 # failure of one is reported and the rest still run.
 OWN_CHECKS := check-floorplan-slice check-floorplan-top check-floorplan-fault \
               scan-shift four-state four-state-netlist four-state-fault flat-timing \
-              flat-timing-fault
+              flat-timing-fault eco-clean eco-fault model-accuracy model-accuracy-fault
 
 # The checks are called through another name for make, so that make -n lists
 # the recipe and runs none of it.
 own_check_make = $(MAKE)
 
-signoff: final-slice views-slice final-top
+signoff: final-slice views-slice final-top views
 	@status=0; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
 	for check in $(OWN_CHECKS); do $(own_check_make) --no-print-directory $$check || status=1; done; \
@@ -144,4 +146,4 @@ print-slice-placed-def:
 
 # ---- Clean ------------------------------------------------------------------
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) handoff)
