@@ -8,8 +8,8 @@ design  = "designs/sgu_slice.json"
 
 [files]
 synth = "build/sgu_slice/1_synth/sgu_slice.v"
-def   = "build/sgu_slice/10_final/sgu_slice.def"
-gds   = "build/sgu_slice/10_final/sgu_slice.gds"
+def   = "build/sgu_slice/11_final/sgu_slice.def"
+gds   = "build/sgu_slice/11_final/sgu_slice.gds"
 
 # ---- Modes ------------------------------------------------------------------
 
@@ -100,3 +100,33 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# ---- Committed views --------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/sgu_slice.lef"
+built     = "build/handoff/sgu_slice/sgu_slice.lef"
+
+[[rebuilt]]
+committed = "views/sgu_slice_*.lib"
+built     = "build/handoff/sgu_slice/sgu_slice_*.lib"
+
+[[rebuilt]]
+committed = "views/sgu_slice_*.sdc"
+built     = "build/handoff/sgu_slice/sgu_slice_*.sdc"
+
+# ---- Own checks on damaged inputs -------------------------------------------
+
+[[fault]]
+name    = "floorplan_macro_turned"
+build   = "sed -i -E '/fakeregfile_128x64/ s/\\) N ;/) FN ;/' build/sgu_slice/7_detail_place/sgu_slice.def"
+command = "make -o build/sgu_slice/7_detail_place/sgu_slice.def check-floorplan-slice"
+says    = "expected R0"
+needs   = ["build/sgu_slice/7_detail_place/sgu_slice.def"]
+
+[[fault]]
+name    = "scan_chain_broken"
+build   = "python3 tests/faults/break_scan_chain.py build 11_final 2"
+command = "python3 scripts/scan_shift.py sgu_slice --build build --stage 11_final --out build/sim/scan_sgu_slice"
+says    = "shift check failed"
+needs   = ["build/sgu_slice/11_final/sgu_slice.v"]

@@ -8,8 +8,8 @@ design  = "design.json"
 
 [files]
 synth = "build/sgu_top/1_synth/sgu_top.v"
-def   = "build/sgu_top/10_final/sgu_top.def"
-gds   = "build/sgu_top/10_final/sgu_top.gds"
+def   = "build/sgu_top/11_final/sgu_top.def"
+gds   = "build/sgu_top/11_final/sgu_top.gds"
 
 # ---- Modes ------------------------------------------------------------------
 
@@ -45,7 +45,7 @@ model = ["models/fakeregfile_128x64.v"]
 [[macro]]
 name = "sgu_slice"
 lef  = "build/sgu_slice/views/sgu_slice.lef"
-gds  = "build/sgu_slice/10_final/sgu_slice.gds"
+gds  = "build/sgu_slice/11_final/sgu_slice.gds"
 lib  = { slow = "build/sgu_slice/views/sgu_slice_SS.lib", typical = "build/sgu_slice/views/sgu_slice_TT.lib", fast = "build/sgu_slice/views/sgu_slice_FF.lib" }
 
 # ---- Clock-domain crossings -------------------------------------------------
@@ -87,3 +87,38 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# ---- Committed views --------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/sgu_top.lef"
+built     = "build/handoff/sgu_top/sgu_top.lef"
+
+[[rebuilt]]
+committed = "views/sgu_top_*.lib"
+built     = "build/handoff/sgu_top/sgu_top_*.lib"
+
+[[rebuilt]]
+committed = "views/sgu_top_*.sdc"
+built     = "build/handoff/sgu_top/sgu_top_*.sdc"
+
+# ---- Own checks on damaged inputs -------------------------------------------
+
+[[fault]]
+patch   = "tests/faults/apb_state_reset.patch"
+command = "scripts/four_state.sh rtl"
+says    = "apb_ready[0] is x"
+
+[[fault]]
+name    = "parasitics_fifty_times"
+build   = "awk '/^\\*CAP/ {cap = 1} /^\\*(RES|END)/ {cap = 0} cap && $1 ~ /^[0-9]+$/ {$NF = $NF * 50} {print}' build/sgu_top/11_final/sgu_top.spef > build/sgu_top/11_final/damaged.spef && mv build/sgu_top/11_final/damaged.spef build/sgu_top/11_final/sgu_top.spef"
+command = "make -o build/sgu_slice/11_final/sgu_slice.odb -o build/sgu_top/11_final/sgu_top.odb flat-timing FLAT_CORNERS=SS FLAT_MODES=func"
+says    = "FAIL setup slack"
+needs   = ["build/sgu_top/11_final/sgu_top.spef", "build/sgu_top/11_final/sgu_top.v", "build/sgu_top/11_final/sgu_top.odb", "build/sgu_slice/11_final/sgu_slice.spef", "build/sgu_slice/11_final/sgu_slice.v", "build/sgu_slice/11_final/sgu_slice.odb"]
+
+[[fault]]
+name    = "top_scan_chain_broken"
+build   = "python3 tests/faults/break_scan_chain.py build 11_final 1"
+command = "python3 scripts/scan_shift.py sgu_top --build build --stage 11_final --out build/sim/scan_sgu_top"
+says    = "shift check failed"
+needs   = ["build/sgu_slice/11_final/sgu_slice.v", "build/sgu_top/11_final/sgu_top.v"]
