@@ -21,6 +21,7 @@ MODEL_VARIANTS := sgu_messages:CREDIT_SCHEME:1 \
                   sgu_messages:CREDIT_SCHEME:2 \
                   sgu_pipeline:NO_ADDRESS_BIT3:1 \
                   sgu_pipeline:BURST_WAITS:1 \
+                  sgu_pipeline:EARLY_ISSUE:1 \
                   sgu_pipeline:DRAIN_BYPASS:1
 
 RUMUR_FLAGS    := --threads $(MODEL_THREADS) --pack-state off --deadlock-detection stuttering
