@@ -342,6 +342,42 @@ module sgu_tb;
     run_phase(name, d, pointers, 0, rate, window);
   endtask
 
+  // ---- Request checks -------------------------------------------------------
+  // Fails unless exactly one logged value request holds any of the values of
+  // indices first to last, and that request spans exactly their beats.
+  function automatic void check_one_request(string name, descriptor_t d, logic [31:0] first,
+                                            logic [31:0] last);
+    logic [47:0] start;
+    logic [47:0] stop;
+    int          count;
+    int          found;
+
+    start = value_address(d, first);
+    stop  = value_address(d, last) + 48'd8;
+    count = 0;
+    found = -1;
+    foreach (value_request_log[r]) begin
+      logic [47:0] low;
+      logic [47:0] high;
+      low  = value_request_log[r].address;
+      high = low + 48'(16 * value_request_log[r].beats);
+      if (low < stop && high > start) begin
+        count++;
+        if (found < 0)
+          found = r;
+      end
+    end
+
+    if (count != 1)
+      fail($sformatf("%s: %0d value requests hold indices %0d to %0d, one expected",
+                     name, count, first, last));
+    else if (value_request_log[found].address != {start[47:4], 4'd0}
+             || value_request_log[found].beats != int'(last[31:1] - first[31:1]) + 1)
+      fail($sformatf("%s: request at beat %0d of length %0d, beat %0d of length %0d expected",
+                     name, value_request_log[found].address[5:4], value_request_log[found].beats - 1,
+                     first[2:1], int'(last[31:1] - first[31:1])));
+  endfunction
+
   // ---- Register access ------------------------------------------------------
   function automatic logic [31:0] merge_strobes(logic [31:0] old, logic [31:0] data, logic [3:0] strobes);
     logic [31:0] mask;
@@ -473,6 +509,47 @@ module sgu_tb;
     pointers[pointers.size() - 1] = last;
     d.row_count = 16'(pointers.size() - 1);
     run_checked("alignment cases", d, pointers);
+
+    // Elements 1 and 2 share beat 3 of their line but lie in two index
+    // words, and the second word comes 20 cycles after the first. The open
+    // burst must wait for it, so one request carries both.
+    log_value_requests = 1;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      longint first;
+      first = longint'(8 * slice + 1);
+      d = make_descriptor(1);
+      model.set_index(d, first, 32'd6);
+      model.set_index(d, first + 1, 32'd7);
+      delay_beats[d.index_base + 48'(4 * (first + 1))] = 20;
+      value_request_log.delete();
+      run_checked($sformatf("run across words in slice %0d", slice), d, '{first, first + 2});
+      check_one_request($sformatf("run across words in slice %0d", slice), d, 32'd6, 32'd7);
+    end
+    if (delay_beats.size() != 0)
+      fail($sformatf("run across words: %0d index beats never delayed", delay_beats.size()));
+
+    // descriptors that end on a run with room left in its line
+    d = make_descriptor(1);
+    model.set_index(d, 1, 32'd6);
+    value_request_log.delete();
+    run_checked("lone element 1 at index 6", d, '{1, 2});
+    check_one_request("lone element 1 at index 6", d, 32'd6, 32'd6);
+
+    for (int last = 1; last < 7; last++)
+      for (int length = 1; length <= 4 && length <= last + 1; length++) begin
+        string       name;
+        logic [31:0] start;
+        name  = $sformatf("run of %0d ending at element %0d", length, last);
+        start = 32'h0100_0000 + (32'(random_below(1 << 16)) << 3) + 32'(7 - length);
+        d = make_descriptor(1);
+        fill_scattered(d, 0, longint'(last + 1 - length));
+        for (int k = 0; k < length; k++)
+          model.set_index(d, longint'(last + 1 - length + k), start + 32'(k));
+        value_request_log.delete();
+        run_checked(name, d, '{0, longint'(last + 1)});
+        check_one_request(name, d, start, start + 32'(length - 1));
+      end
+    log_value_requests = 0;
 
     // Scattered indices with a value latency far above T must fill every
     // tracker entry of every slice before the first value returns.

@@ -118,6 +118,9 @@ module sgu_tb_far_end #(
     else if (withholding())
       far_end_taken_while_withheld[PORT_NUMBER]++;
 
+    if (IS_VALUE && log_value_requests)
+      value_request_log.push_back('{slice: SLICE, address: req_addr, beats: request.beats});
+
     pending.push_back(request);
     requests_taken++;
     last_request_cycle = cycle;
@@ -156,7 +159,7 @@ module sgu_tb_far_end #(
     if (pending.size() == 0)
       return -1;
     if (current >= 0 && !settings.interleave)
-      return current;
+      return (pending[current].due <= cycle) ? current : -1;
     if (!settings.reorder) begin
       foreach (pending[p])
         if (!pending[p].withheld)
@@ -274,6 +277,10 @@ module sgu_tb_far_end #(
           beat_tag  = pending[chosen].tag;
           pending[chosen].sent++;
           beat_last = pending[chosen].sent == pending[chosen].beats;
+          if (!beat_last && delay_beats.exists(address + 48'(BEAT_SIZE))) begin
+            pending[chosen].due = cycle + longint'(delay_beats[address + 48'(BEAT_SIZE)]);
+            delay_beats.delete(address + 48'(BEAT_SIZE));
+          end
           credits--;
           beats_sent++;
           current = chosen;

@@ -56,6 +56,20 @@ package sgu_tb_pkg;
   // for withhold_quiet cycles. The other tags keep returning meanwhile.
   bit withhold_words [logic [47:0]];
 
+  // A beat at one of these addresses leaves its far end the given number of
+  // cycles after the beat before it, once for each address.
+  int delay_beats [logic [47:0]];
+
+  // ---- Value request log ----------------------------------------------------
+  typedef struct {
+    int          slice;
+    logic [47:0] address;
+    int          beats;
+  } value_request_t;
+
+  bit             log_value_requests;
+  value_request_t value_request_log [$];
+
   // ---- Lane and stream settings ---------------------------------------------
   int lane_ready_percent [8];
   int rowptr_gap_percent;
@@ -125,6 +139,9 @@ package sgu_tb_pkg;
     error_count           = 0;
     cycle                 = 0;
     withhold_words.delete();
+    delay_beats.delete();
+    log_value_requests    = 0;
+    value_request_log.delete();
   endfunction
 
 endpackage
