@@ -201,3 +201,10 @@ $(eval $(call readme_picture_rule,sgu_slice,600))
 
 .PHONY: pictures
 pictures: $(PICTURES)/sgu_top_routed.png $(PICTURES)/sgu_slice_routed.png
+
+# The top's IR drop map at VDD, from the node voltages of its last sign-off.
+$(PICTURES)/sgu_top_ir_VDD.png: $(BUILD)/signoff/sgu_top/ir/VDD.voltage.csv scripts/ir_map.py
+	@mkdir -p $(@D)
+	python3 scripts/ir_map.py $< $@ 700 | tee $(@:.png=.log)
+
+pictures: $(PICTURES)/sgu_top_ir_VDD.png

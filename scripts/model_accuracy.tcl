@@ -76,35 +76,13 @@ if {$step eq "measure"} {
 
   # ---- Design -----------------------------------------------------------------
 
-  set ::clock_tree_built 1
-  set instances $slice_instances
-  set groups    $slice_groups
-
-  if {$level eq "slice"} {
-    if {$timing eq "view"} {
-      read_liberty $::env(VIEW)
-    } else {
-      read_verilog $::env(SLICE_NETLIST)
-    }
-    read_verilog $::env(TOP_NETLIST)
-    link_design sgu_top
-    read_sdc constraints/sgu_top_func.sdc
-    read_spef $::env(TOP_SPEF)
-    if {$timing eq "flat"} {
-      foreach slice $slice_instances {
-        read_spef -path $slice $::env(SLICE_SPEF)
-      }
-    }
-  } else {
-    set instances {{}}
-    set groups    $top_groups
-
-    # Port delays
-    # The view stands alone, where no register gives a mean clock arrival,
-    # so both timings take the port budgets from the clock edge at the port,
-    # moved by the arrival at the reference register that the flat timing of
-    # the slice boundary chose. Input delays move by the late arrival and
-    # output delays by the early one, as a reference pin would move them.
+  # Port delays
+  # The top's view stands alone, where no register gives a mean clock
+  # arrival, so both timings of the top take the port budgets from the clock
+  # edge at the port, moved by the arrival at the reference register that
+  # the flat timing of the slice boundary chose. Input delays move by the
+  # late arrival and output delays by the early one.
+  proc ports_sdc {out corner} {
     set reference_file $out/slice_flat_$corner.txt
     if {![file exists $reference_file]} {
       puts "FAIL no reference arrivals in $reference_file"
@@ -153,6 +131,31 @@ if {$step eq "measure"} {
     }
     close $source
     close $copy
+    return $ports_sdc
+  }
+
+  set ::clock_tree_built 1
+  set instances $slice_instances
+  set groups    $slice_groups
+
+  if {$level eq "slice"} {
+    if {$timing eq "view"} {
+      read_liberty $::env(VIEW)
+    } else {
+      read_verilog $::env(SLICE_NETLIST)
+    }
+    read_verilog $::env(TOP_NETLIST)
+    link_design sgu_top
+    read_sdc constraints/sgu_top_func.sdc
+    read_spef $::env(TOP_SPEF)
+    if {$timing eq "flat"} {
+      foreach slice $slice_instances {
+        read_spef -path $slice $::env(SLICE_SPEF)
+      }
+    }
+  } else {
+    set instances {{}}
+    set groups    $top_groups
 
     if {$timing eq "view"} {
       # One-instance test design
@@ -186,7 +189,7 @@ if {$step eq "measure"} {
       read_verilog $::env(TOP_NETLIST)
       link_design sgu_top
     }
-    read_sdc $ports_sdc
+    read_sdc [ports_sdc $out $corner]
     if {$timing eq "flat"} {
       read_spef $::env(TOP_SPEF)
       foreach slice $slice_instances {
@@ -296,13 +299,29 @@ proc read_paths {file} {
   set channel [open $file]
   foreach line [split [read $channel] \n] {
     if {[lindex $line 0] eq "path"} {
-      lassign $line -> instance group direction check slack delay
+      lassign $line -> instance group direction check slack delay from to
+      set port [expr {$direction eq "input" ? $from : $to}]
       dict set paths [list $group $direction $check] $instance \
-        [expr {$slack eq "none" ? {} : [list $slack $delay]}]
+        [expr {$slack eq "none" ? {} : [list $slack $delay [expr {[string first / $port] < 0}]]}]
+    } elseif {[lindex $line 0] eq "reference" && [lindex $line 1] eq "clk"} {
+      dict set paths reference [lrange $line 3 4]
     }
   }
   close $channel
   return $paths
+}
+
+# The port budgets count from the mean clock arrival, which each timing
+# takes from a register of its own: in the flat design one inside a slice,
+# with the Liberty views one of the top. A path from or to a port is
+# corrected by the difference of the two references (the late arrival for
+# setup, the early one for hold), so that it compares the view alone.
+proc reference_offset {files direction check} {
+  set index [expr {$check eq "setup" ? 0 : 1}]
+  set flat  [lindex [dict get $files flat reference] $index]
+  set view  [lindex [dict get $files view reference] $index]
+  set sign  [expr {($direction eq "input") == ($check eq "setup") ? 1 : -1}]
+  return [expr {$sign * ($flat - $view)}]
 }
 
 set heading [format "%-6s %-3s %-7s %-4s %-5s  %-17s %-17s %-16s %6s  %s" \
@@ -325,7 +344,16 @@ foreach level [split $::env(LEVELS)] {
     if {[dict size $files] < 2} {
       continue
     }
+    foreach timing [expr {$level eq "slice" ? {view flat} : {}}] {
+      if {![dict exists $files $timing reference]} {
+        say "FAIL no reference arrival of clk in the $timing timing of $level at $corner"
+        incr failures
+      }
+    }
     foreach key [lsort [dict keys [dict merge {*}[dict values $files]]]] {
+      if {$key eq "reference"} {
+        continue
+      }
       lassign $key group direction check
       incr rows
       set faults {}
@@ -344,7 +372,7 @@ foreach level [split $::env(LEVELS)] {
           set paths [dict get $files $timing]
           set found [expr {[dict exists $paths $key $instance] ? [dict get $paths $key $instance] : {}}]
           set $timing $found
-          if {[llength $found] == 2} {
+          if {[llength $found] >= 2} {
             set slack [lindex $found 0]
             set current [dict get $worst $timing]
             if {$current eq "" || $slack < [lindex $current 0]} {
@@ -361,6 +389,11 @@ foreach level [split $::env(LEVELS)] {
           continue
         }
         set difference [expr {[lindex $view 0] - [lindex $flat 0]}]
+        if {$level eq "slice" && [lindex $flat 2]
+            && [dict exists $files view reference] && [dict exists $files flat reference]} {
+          set offset [reference_offset $files $direction $check]
+          set difference [expr {$difference - $offset}]
+        }
         set limit [expr {min($absolute_limit, $relative_limit * abs([lindex $flat 1]))}]
         if {$largest eq "" || abs($difference) - $limit > [lindex $largest 2]} {
           set largest [list $difference $instance [expr {abs($difference) - $limit}] $limit]
@@ -407,12 +440,20 @@ foreach level [split $::env(LEVELS)] {
         say "       $fault"
       }
     }
+    if {$level eq "slice" && [dict exists $files view reference] && [dict exists $files flat reference]} {
+      lassign [dict get $files flat reference] flat_late flat_early
+      lassign [dict get $files view reference] view_late view_early
+      say [format "%-6s %-3s port reference: flat %.1f late, %.1f early; view %.1f late, %.1f early" \
+        $level $corner $flat_late $flat_early $view_late $view_early]
+    }
   }
 }
 
 say ""
 say "Difference is view minus flat slack on the same instance, the largest"
 say "against its limit of the four; a positive one means the view is optimistic."
+say "Paths from or to a port are corrected by the difference of the two port"
+say "references, so that the difference is that of the view alone."
 if {$rows == 0} {
   incr failures
 }
