@@ -122,7 +122,8 @@ views: views-slice
 # failure of one is reported and the rest still run.
 OWN_CHECKS := check-floorplan-slice check-floorplan-top check-floorplan-fault \
               scan-shift four-state four-state-netlist four-state-fault flat-timing \
-              flat-timing-fault eco-clean eco-fault model-accuracy model-accuracy-fault
+              flat-timing-fault eco-clean eco-fault model-accuracy model-accuracy-fault \
+              macro-table macro-table-fault
 
 # The checks are called through another name for make, so that make -n lists
 # the recipe and runs none of it.

@@ -116,3 +116,25 @@ eco-clean: $(call checkpoint,sgu_slice,10_eco)
 	      <(grep -v '^#\|^DATE' $(BUILD)/sgu_slice/10_eco/sgu_slice.def) > /dev/null \
 	  || { echo "the ECO stage changed the clean slice's DEF"; exit 1; }
 	@echo "the ECO stage left the clean slice as routed"
+
+# ---- Macros of the unit ------------------------------------------------------
+
+# The 22 macros from the final DEFs, with their banks, and the check that no
+# withdrawn shape is instanced. It must fail on a top whose first row-pointer
+# RAM is given the withdrawn 512 x 64 shape.
+MACRO_FAULT_DEF := $(BUILD)/macro_fault/sgu_top.def
+
+.PHONY: macro-table macro-table-fault
+
+macro-table: $(call final_file,sgu_top,def) $(call final_file,sgu_slice,def)
+	@mkdir -p $(BUILD)/macros
+	python3 scripts/macro_table.py $^ | tee $(BUILD)/macros/macro_table.rst
+
+macro-table-fault: $(call final_file,sgu_top,def) $(call final_file,sgu_slice,def)
+	@mkdir -p $(dir $(MACRO_FAULT_DEF))
+	sed '0,/ fakeram_256x64 + FIXED/ s// fakeram_512x64 + FIXED/' $< > $(MACRO_FAULT_DEF)
+	! cmp -s $< $(MACRO_FAULT_DEF)
+	@if python3 scripts/macro_table.py $(MACRO_FAULT_DEF) $(word 2,$^) > $(dir $(MACRO_FAULT_DEF))/check.log; then \
+	  echo "the macro table passed a withdrawn shape"; exit 1; fi
+	@grep 'withdrawn shape fakeram_512x64' $(dir $(MACRO_FAULT_DEF))/check.log
+	@echo "the macro table rejects a withdrawn shape"
