@@ -107,12 +107,12 @@ and its result. The table gives the findings.
      - The locked cell limits (42,000 for the slice, 32,000 for the top) are
        twice the estimates of 21,000 and 16,000.
      - none
-     - No change. The limit is a ceiling for the size check, set at twice
-       the estimate because synthesis settings alone move the count by half.
-       The floorplan is held by the 54% utilization and by the outline added
-       at RTL freeze.
-     - Cell counts at first synthesis (run 01), utilization check on the
-       placed slice (run 02, 55%)
+     - At RTL freeze the slice's limit became 28,000, twice its synthesized
+       count of about 13,900, and the top's stays at 32,000 for its 16,300.
+       No logic is added or removed for size. The floorplan is held by the
+       54% utilization and by the outline goals of 8,200 and 58,500 um2.
+     - Cell counts at first synthesis (run 01); size check and outline
+       goals at sign-off (run 12, pass)
    * - S1
      - The slice granted its initial credits when it left reset, and a far
        end that releases a cycle later loses them. With a return buffer of 4
@@ -189,8 +189,11 @@ same form.
        area of 3,747 um2 is above the planned 2,800 um2.
      - none
      - No logic is added. The core is sized from the netlist at 54%
-       utilization (74.3 x 110.2 um against the planned 72 x 108 um).
-     - Runs 01 and 02
+       utilization (74.3 x 110.2 um against the planned 72 x 108 um). The
+       planned size is corrected to the measured one: about 13,900 cells a
+       slice and 16,300 in the top, 72,000 synthesized and 109,013 placed
+       cells in the unit (specification, section 10.2).
+     - Runs 01 and 02; placed cells by kind (run 12)
    * - L5
      - The Murphi pipeline model lets an open burst issue in any cycle in
        which no word arrives, while the RTL holds an open burst for the next
@@ -198,10 +201,17 @@ same form.
        model allocates a slot for each word.
      - minor
      - None in the RTL: the next word of a group does not wait on the value
-       path, since the group's index request was issued before its
-       expansion began. The model does not represent the RTL's rule, which
-       stays an open weakness of the model.
-     - Bench runs workload, mixed and random; Murphi ``BURST_WAITS`` variant
+       path, since the group's slots are taken at its first word and its
+       index request was issued before its expansion began. The model now
+       takes a group's slots at its first word and follows the run merge,
+       word queue, request queue and tag offer of the RTL by cycle, on a
+       ring of one group of two words. Its former rule is kept as the
+       ``EARLY_ISSUE`` variant.
+     - Murphi pipeline model (``make model``: 48,804 states, 222,143 rules
+       fired in 2 s, passes; two groups of two words by hand: 7,803,060
+       states in 519 s, passes), its ``EARLY_ISSUE`` variant (fails, run
+       split over two requests) and ``BURST_WAITS`` variant (fails,
+       deadlock); bench runs workload, mixed and random
    * - L6
      - The reset synchronizer's scan bypass was mapped to an OA222 that also
        carries the consensus term of its data inputs, so with ``scan_mode``
@@ -219,8 +229,11 @@ same form.
        dropped 4.27% against its share of 1.5%.
      - serious
      - M9 takes the 5.4 um pitch of the M6 straps, so that every M6 strap
-       meets an M9 strap of its net every 5.4 um.
-     - IR drop check of the top (fails in run 07, passes in runs 08 and 09)
+       meets an M9 strap of its net every 5.4 um. At RTL freeze the shares
+       were set to 1.2% in the slice and 1.8% in the top from the measured
+       drops, and run 12 gives 0.73% and 1.47%, 2.20% of the 3% a rail.
+     - IR drop check of the top (fails in run 07, passes in runs 08, 09
+       and 12)
    * - L8
      - Setup repair removed input port buffers and rebuilt a cone onto
        ``desc_data[0]`` to ``[3]``, so four ports met logic directly, and a
@@ -240,21 +253,98 @@ same form.
      - Electrical check of the top (fails in run 08, passes in run 09)
    * - L10
      - The plan's clock trunk from the corner to the middle of the slice row
-       was not drawn. The tree builder's own tree from the corner gives
-       95.1 ps of flat skew at the slow corner, 4.9 ps under the limit.
+       was not drawn. The tree builder's own tree from the corner gave
+       95.1 ps of flat skew at the slow corner, 4.9 ps under the limit, with
+       slice 0 clocked 20 ps before slices 1 and 2.
      - minor
-     - None. The tree meets the insertion and skew limits at every corner,
-       and the narrow margin stays listed as open.
-     - Flat timing check (run 09, passes at SS, TT and FF)
-
+     - A trunk of four BUFx12f from the corner to the middle of the row and
+       one level of an H drive the slice clock pins, which arrive within
+       1 ps of each other. The strip's tree stays the builder's, from a
+       buffer at the port, because an H of taps over the strip left its
+       gated branches unbalanced (312 to 470 ps). The branches are balanced
+       on the slices' register latency and again on extracted wires. The
+       spread without derates fell from 51 to 44 ps, and the derated skew is
+       96.1 ps, so the aim of 70 ps is not reached: the 5% derates on
+       330 to 370 ps of shared insertion open about 50 ps by themselves.
+     - Flat timing check (run 12, passes at SS, TT and FF)
+   * - L11
+     - The top's scan shift paths carried 1,995 hold buffers. A shift path
+       between flops on different leaves of the clock tree needed one about
+       one time in three (1,701 of 4,818), one on a single leaf never.
+     - moderate
+     - The chains are reordered by clock leaf once the tree stands, with
+       their ends and synchronizer pairs kept, so lengths and inversion do
+       not change. The top's scan class fell to 219 and the slice's from 315
+       to 223.
+     - Hold classes of both levels, scan shift of the final netlists
+       (run 12, passes)
+   * - L12
+     - Hold buffers placed before routing were sized on estimated wires, on
+       which the trunk to the slices is up to 37 ps slower than routed. A
+       memory-port input of slice 0 kept five hold buffers and 66.9 ps of
+       hold slack at FF, and its setup into a slice clock gate failed by
+       15.8 ps in flat timing.
+     - serious
+     - The ECO stage takes the top's hold buffers out and repairs hold
+       again on the extracted wires, and evens the clock branches out on
+       them. Flat setup is +16.7 ps and hold at FF +5.7 ps.
+     - ECO stage report and flat timing check (run 12)
+   * - L13
+     - With the slices clocked with the top's registers instead of 25 ps
+       before them, the memory-port inputs to the slices need the hold time,
+       the hold uncertainty and the derates in delay against their 0 ps
+       minimum budget, and their hold buffers rose from 560 to 2,242.
+     - minor
+     - None. The minimum port budget is locked, and clocking the slices
+       early again would spend the skew that the trunk saves. The class is
+       counted and listed.
+     - Hold classes of the top (run 12)
+   * - L14
+     - The flow had no stage for the last repairs of a routed database.
+     - moderate
+     - Stage ``10_eco`` times both corners on extracted wires, repairs what
+       is left by sizing and buffering, reroutes only the changed nets and
+       checks the routing. On a copy of the routed slice with hold made to
+       fail (-10.2 ps, 19 ends) it repaired all of it, and it leaves the
+       clean slice as routed.
+     - ``eco-fault`` and ``eco-clean`` (run 12, pass)
+   * - L15
+     - The antenna check of both levels is not applicable.
+     - none
+     - The sign-off report gives the reason: the kit has no antenna rules,
+       and its technology LEF has no antenna values. The route stage's own
+       check finds nothing for the same reason.
+     - Antenna check (run 12, not applicable at both levels)
+   * - L16
+     - The slice's Liberty view is timed against flat timing at the slice
+       boundary, and the top's view against the flat top at its ports.
+     - minor
+     - Every slice row is within 10 ps and 5% of the path once the two
+       timings' port references are taken out (24 to 33 ps, which the check
+       now corrects). Of the top's rows only the reset bounds are over, a
+       maximum delay without clock latency that no Liberty arc can carry.
+       They are listed in the check, and the integration notes ask the
+       chip's timer to keep the bound.
+     - ``model-accuracy`` (run 11, passes with four listed rows; its fault
+       target fails as required)
+   * - L17
+     - The README picture of the routed top showed mostly the M8 and M9
+       grid.
+     - minor
+     - ``make pictures`` draws each routed level with the supply grid, fill
+       and signal wires hidden, and the top's VDD drop map.
+     - Pictures of run 12
 
 3. Mutant survivors
 ===================
 
 The mutant checks of both levels pass their bars (top 28 of 30 and 18 of 20
-in control logic, slice 27 of 30 and 18 of 20). The survivors that no test
-at the ports can expose within the specification are listed below with the
-reason. The table gives them by level and number of the sign-off draw.
+in control logic, slice 28 of 30 and 18 of 20). The slice figures come from
+the slice's sign-off of the bench, coverage and mutants after the held-return
+cases were added to the bench run memory. The survivors that no test at the
+ports can expose within the specification are listed below with the reason,
+together with slice mutant 29, which those cases catch. The table gives them
+by level and number of the sign-off draw.
 
 =====  ======  ===========================================  =====================================================
 Level  Number  Place                                        Reason
@@ -269,8 +359,14 @@ top    103     drain read enable of an empty slot           an extra register-fi
 slice  7       clock of a drain record gate                 as top 95
 slice  21      release of slot 82 as the head leaves 80     the drain takes slot 82's state into its own
                                                             register in the same cycle
-slice  29      value buffer set logic of the group write    open: a test needs one element held back for a full
-                                                            ring turn, which the far end cannot choose
+slice  29      value buffer set logic of the group write    caught by bench run memory. The mutant marks slot
+                                                            211's low half as arrived while the slice waits at
+                                                            ring group 52 and its index buffer still holds a
+                                                            mask without element 6. The next group there reads
+                                                            the slot early if element 6 returns after element
+                                                            7, so no full ring turn is needed. The run's far
+                                                            end withholds one value request a case and covers
+                                                            every ring position and slot half.
 slice  91      index buffer fetch load                      an extra fetch whose data is unused
 slice  99      clock-gate reset of an index record          as top 95
 =====  ======  ===========================================  =====================================================

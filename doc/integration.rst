@@ -5,53 +5,81 @@ Berberis-SGU integration notes
 1. Block
 ========
 
-The sparse-index gather unit (``sgu_top``) is a hard block of about
-330 x 165 um in ASAP7, placed once beside each vector core. It contains four
-placed copies of the hardened slice (``sgu_slice``, 72 x 108 um) and 22 SRAM
-macros. Its ports and registers are specified in the Berberis-SGU interface
-specification, and its design in the Berberis-SGU specification. The block
-has not been signed off yet.
+The sparse-index gather unit (``sgu_top``) is a hard block of
+333.936 x 174.96 um in ASAP7, placed once beside each vector core. It
+contains four placed copies of the hardened slice (``sgu_slice``,
+74.304 x 110.16 um) and 22 SRAM macros. Its ports and registers are
+specified in the Berberis-SGU interface specification, and its design in the
+Berberis-SGU specification. Both levels are signed off at the targets of the
+specification (run 12). Figures below come from run 12 unless another run is
+named.
 
-2. Clocks and resets
-====================
+2. Clocks
+=========
 
-The block takes the core clock ``clk`` (909 ps) at its north-west corner,
-where the core's clock spine ends, and the APB clock ``pclk`` (10 ns) on the
-west edge. The two clocks are asynchronous. The block's own clock tree
-inserts at most 600 ps at the slow corner, and the spine must be balanced to
-it.
+The block takes the core clock ``clk`` (909 ps) on M5 at its north-west
+corner, 3.324 um from the west edge, where the core's clock spine must end.
+The APB clock ``pclk`` (10 ns) enters on the west edge. The two clocks are
+asynchronous.
 
-Both resets are active low and may be asserted asynchronously. They are
-released inside the block through two-flop synchronizers. The table gives
-the minimum lengths.
+Inside the block a trunk runs from the ``clk`` pin to the middle of the slice
+row, where one level of an H reaches the four slice clock pins. The strip's
+registers hang on a tree built from a buffer beside the pin. The branches are
+balanced so that the slices' registers and the top's are clocked together.
+The table gives the insertion from the ``clk`` pin to the registers and SRAM
+clock pins of both levels, measured flat with the 5% derates (run 12). The
+skew is the latest late arrival less the earliest early one.
 
-=============  ==========================================  ==========
-Reset          Minimum low time                            In time
-=============  ==========================================  ==========
-``rst_n``      eight ``clk`` cycles and four ``pclk``      40 ns
-               cycles
-``presetn``    eight ``pclk`` cycles                       80 ns
-=============  ==========================================  ==========
+=======  ==================  ==========
+Corner   Insertion (ps)      Skew (ps)
+=======  ==================  ==========
+SS       273 to 370          96.1
+TT       205 to 278          73.2
+FF       165 to 230          65.1
+=======  ==================  ==========
 
-The far ends of the index and value ports must share ``rst_n`` with the
-block. Each far end starts with 4 return credits when it leaves reset,
-because the block grants no credit at reset. Either side may leave reset
-first. What a reset of one domain alone does is given in the Berberis-SGU
-interface specification, section 2.
+The spine is balanced to the block as a single sink with a latency of about
+350 ps at SS. The Liberty views of the top carry the same insertion in their
+arcs, so a chip-level timer that reads them needs no extra latency.
 
-3. Memory far ends
+3. Port budgets
+===============
+
+Every data port is timed from the mean clock arrival at the block's
+registers. Inputs are driven by a BUFx4 (RVT) and outputs see 10 fF. The
+table gives the budgets that the block meets, as external delays.
+
+====================================  ============  ============
+Ports                                 Max (ps)      Min (ps)
+====================================  ============  ============
+``desc_*``, ``rowptr_*``              410           0
+``lane_*``                            455           0
+``idx_*``, ``val_*`` of each slice    365           0
+``apb_*`` (``pclk``)                  4,000         0
+``scan_*``                            200           0
+====================================  ============  ============
+
+The lane outputs are timed for a register file write port across the core.
+The resets have bounds of their own: ``rst_n`` and ``presetn`` reach their
+synchronizers within 1,818 ps, counted without clock latency. The Liberty
+views cannot carry that bound (run 11), so the chip's timer must keep it as a
+maximum delay on the two reset pins.
+
+4. Memory far ends
 ==================
 
-Each slice has an index port and a value port at the south edge, each with a
-valid/ready request and a credited return. The far end must follow these
-rules:
+Each slice has an index port and a value port at the south edge, under that
+slice, each with a valid/ready request and a credited return. The far end
+must follow these rules:
 
 * Return len+1 beats for each request, in address order, each with the
   request's tag. Beats of different requests may interleave, and requests
-  may be answered in any order.
+  may be answered in any order and after any delay.
 * Hold a credit count of at most 4, the return buffer depth. Send a beat
   only while the count is above zero, and add one for each
   ``*_rsp_credit`` pulse.
+* Reset its credit count to 4 on ``rst_n``. The block grants no credit at
+  reset, and either side may leave reset first.
 * Expect index requests of exactly 32 bytes (four beats) at
   ``index_base + 32 x g``. The whole group is read even when it is partial
   at the start or end of a descriptor, so the index array must be readable
@@ -59,8 +87,6 @@ rules:
 * Expect value requests of one to four 16-byte beats inside one 64-byte
   line. A lone element is fetched with its neighbour in the same 16 bytes,
   so the value array must be readable in aligned 16-byte pairs.
-* Meet the port budget of 365 ps in each direction, counted from the mean
-  clock arrival.
 
 The block takes every beat in the cycle in which it arrives. A beat with a
 tag that is not outstanding is dropped and sets ``ERROR.PROTOCOL``. The
@@ -68,39 +94,28 @@ latency that the block hides without losing rate depends on the index
 pattern and is given in the Berberis-SGU interface specification, section
 10.
 
-4. Floorplan and pins
-=====================
+5. Resets
+=========
 
-The slices stand in a row along the south edge, slice 0 westmost, each above
-its own memory pins. The table gives the pins by edge.
+Both resets are active low and may be asserted asynchronously. Each is
+released inside the block through a two-flop synchronizer of its own domain,
+so the release may come in any order. The table gives what each does alone.
 
-=====  =============================================================  =====
-Edge   Pins                                                           Count
-=====  =============================================================  =====
-North  ``clk`` and ``rst_n`` at the west corner, descriptor and row   799
-       pointers in the west quarter, lanes in the middle half with
-       lane 0 westmost
-West   ``pclk``, ``presetn``, APB, scan                               129
-South  ``idx_*`` and ``val_*`` of slice k, under slice k               1,288
-=====  =============================================================  =====
+=============  =======================  =========================================  ==========================================
+Reset          Minimum low time         What it does                               First access after it
+=============  =======================  =========================================  ==========================================
+``rst_n``      eight ``clk`` cycles     ends all traffic in flight, clears         accepted as in normal operation; ports
+               and four ``pclk``        counters and status; ``pclk`` registers    are held off (ready, valid and credit low)
+               cycles (40 ns)           keep their values                          while the domain is in reset
+``presetn``    eight ``pclk`` cycles    returns the ``pclk`` registers to their    an APB access after the release is
+               (80 ns)                  reset values; a running descriptor         answered normally; ``apb_ready`` is low
+                                        continues                                  while ``presetn`` is low
+=============  =======================  =========================================  ==========================================
 
-The lanes, descriptor and row pointers face the core, and the lane outputs
-are timed for a register file write port across the core (455 ps of
-external delay). The descriptor and row-pointer inputs have 410 ps and APB
-4 ns, all counted from the mean clock arrival.
-
-5. Power
-========
-
-The block has one supply pair, ``VDD`` and ``VSS``. Over the block, M1 to M7
-carry its signals and M8 and M9 its grid, which the chip grid joins on M9.
-The slices have their power pins on M6 and are joined to the top grid inside
-the block.
-
-The block's static IR drop is at most 3% per rail below its M9 pins, shared
-as 1.5% in the slice and 1.5% in the top. The drop of the chip grid above
-those pins adds to it. Each two-port macro is taken at 2.5 mW and each
-single-port macro at 3.5 mW, 57 mW for the 22 macros.
+The far ends of the index and value ports share ``rst_n`` with the block.
+An APB access to a ``clk`` register that is waiting when ``rst_n`` falls
+ends with ``apb_slverr``. The Berberis-SGU interface specification, section
+2, gives the full rules.
 
 6. Scan
 =======
@@ -108,38 +123,64 @@ single-port macro at 3.5 mW, 57 mW for the 22 macros.
 Scan is full and muxed, with 20 chains on ``scan_in[19:0]`` and
 ``scan_out[19:0]``. The table gives the chains.
 
-=============  ======  ==========================================
-Bits           Clock   Contents
-=============  ======  ==========================================
-4k+3 to 4k     clk     slice k
-18 to 16       clk     top logic
-19             pclk    APB domain
-=============  ======  ==========================================
+=============  ======  ===============  =======  =========
+Bits           Clock   Contents         Length   Inverts
+=============  ======  ===============  =======  =========
+4k+3 to 4k     clk     slice k          1,178    no
+16, 17         clk     top logic        2,166    no
+18             clk     top logic        2,165    yes
+19             pclk    APB domain       78       no
+=============  ======  ===============  =======  =========
 
 Shift runs at 100 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1.
 ``scan_mode`` bypasses the reset synchronizers. The scan flops (SDFH) have
-only a QN output, so each chain inverts once per flop, and the pattern
-generator must follow each chain's inversion parity.
+only a QN output, so each stage inverts, and a chain of odd length gives the
+complement of its input. The chains are ordered by clock leaf inside the
+block, which leaves their lengths and ends as listed.
 
-7. Hand-off views
+7. Power and layers
+===================
+
+The block has one supply pair, ``VDD`` and ``VSS``, with its pins as M9
+straps across the block. Over the block, M1 to M7 carry its signals and M8
+and M9 its grid. The slices have their power pins on M6 and are joined to
+the top grid inside the block. The chip grid joins the block on M9.
+
+The block's static IR drop is shared as 1.2% in the slice and 1.8% in the
+top, 3% per rail below the block's M9 pins at 0.63 V. The drop of the chip
+grid above those pins adds to it and is the chip's own. Each two-port macro
+is taken at 2.5 mW and each single-port macro at 3.5 mW, 57 mW for the 22
+macros. The block's power at the sustained workload is given in the README
+of the release.
+
+8. Hand-off views
 =================
 
-The views are built by ``make views`` from the routed databases. The table
-lists them.
+``make views`` builds the views of both levels from the final databases and
+gathers them in ``build/handoff``, one folder a level, with ``manifest.txt``.
+The manifest gives each file's level, view, corner or mode, size and
+SHA-256, and the commit it was built from. A rebuild of the same commit
+gives identical files. The table lists the views.
 
-=============================  ==================  ===========================
-View                           Level               Form
-=============================  ==================  ===========================
-Abstract                       slice               LEF
-Timing model                   slice               Liberty, SS, TT and FF
-Layout                         slice, top          GDS
-Netlist                        slice, top          Verilog
-Parasitics                     slice, top          SPEF
-Constraints                    slice, top          SDC, functional and shift
-Rebank note                    unit                document
-=============================  ==================  ===========================
+=====================  ====================  =========================================
+View                   Levels                Form
+=====================  ====================  =========================================
+Layout                 slice, top            GDS; the top holds the four slices
+Abstract               slice, top            LEF
+Timing model           slice, top            Liberty at SS, TT and FF
+Netlist                slice, top            Verilog
+Parasitics             slice, top            SPEF, one file for all corners
+Constraints            slice, top            SDC, functional and shift
+Rebank note            unit                  Berberis-SGU rebank note
+=====================  ====================  =========================================
 
-8. Known limitations
+One SPEF serves every corner, because the kit's extraction rules hold a
+single corner. The SDC files source the sign-off command's helper for the
+mean clock arrival. The register file and RAM macros have no layout and are
+empty cells in the GDS. ``make commit-views`` copies the LEF, Liberty and SDC
+files into ``views/``, where the sign-off compares them with each rebuild.
+
+9. Known limitations
 ====================
 
 * The rate depends on the index pattern: eight elements a cycle for
@@ -154,3 +195,5 @@ Rebank note                    unit                document
   consumed.
 * Timing figures that rest on the SRAM macros are estimates, because the
   macros have typical timing only.
+* The top's Liberty view is pessimistic by up to 7.5 ps on the hold of
+  ``desc_valid`` at SS and carries no reset bound (run 11).

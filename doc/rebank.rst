@@ -98,8 +98,52 @@ Measured, bench run workload        5
 ==================================  ======================
 
 The measured figure is the testbench's ``FIGURE slot_read_cycles``, the
-worst interval over 12,007 slots of the workload run, on the RTL of run 05
-(the sign-off bench check of both levels reports the same figure). It rests
-on the project's own models of the register-file macros, which read in the
-cycle after the read edge as the Liberty view states. The planned edges are
-given in the Berberis-SGU specification, section 2.4.
+worst interval over 12,007 slots of the workload run. The sign-off bench
+check of both levels reported 5 cycles and a sustained rate of 8.0 elements
+a cycle on line-aligned sequential indices in run 12, on
+the RTL frozen at commit ``e4b764c``. The figures rest on the project's own
+models of the register-file macros, which read in the cycle after the read
+edge as the Liberty view states. The planned edges are given in the
+Berberis-SGU specification, section 2.4.
+
+5. Macros as placed
+===================
+
+The table lists the 22 macros of the unit from the final DEFs of run 12,
+with each slice's macros at their place on the die.
+It is written by ``make macro-table``, which also checks that every macro is
+of a listed shape and that no withdrawn shape is instanced. The check
+passed, and it fails on a copy of the top in which one row-pointer RAM is
+given the withdrawn 512 x 64 shape (``make macro-table-fault``).
+
+==================================================  ======================  ================  ======  ==========================  =================
+Instance                                            Master                  Location (um)     Orient  Bank                        Bank select
+==================================================  ======================  ================  ======  ==========================  =================
+``u_rowptr_buffer.u_lower_bank.u_macro``            ``fakeram_256x64``      23.760, 130.800   FN      row pointers, even          pointer bit 0 = 0
+``u_rowptr_buffer.u_upper_bank.u_macro``            ``fakeram_256x64``      56.700, 130.800   FN      row pointers, odd           pointer bit 0 = 1
+``u_slice0/u_value_buffer.u_low_bank1.u_macro``     ``fakeregfile_128x64``  3.240, 81.936     FN      value bank 1, element 2j    slot bit 7 = 1
+``u_slice0/u_value_buffer.u_high_bank1.u_macro``    ``fakeregfile_128x64``  66.978, 81.936    N       value bank 1, element 2j+1  slot bit 7 = 1
+``u_slice0/u_value_buffer.u_low_bank0.u_macro``     ``fakeregfile_128x64``  3.240, 44.736     FN      value bank 0, element 2j    slot bit 7 = 0
+``u_slice0/u_value_buffer.u_high_bank0.u_macro``    ``fakeregfile_128x64``  66.978, 44.736    N       value bank 0, element 2j+1  slot bit 7 = 0
+``u_slice0/u_index_buffer.u_index_buffer.u_macro``  ``fakeregfile_128x64``  3.240, 7.584      FN      index buffer                none
+``u_slice1/u_value_buffer.u_low_bank1.u_macro``     ``fakeregfile_128x64``  88.344, 81.936    FN      value bank 1, element 2j    slot bit 7 = 1
+``u_slice1/u_value_buffer.u_high_bank1.u_macro``    ``fakeregfile_128x64``  152.082, 81.936   N       value bank 1, element 2j+1  slot bit 7 = 1
+``u_slice1/u_value_buffer.u_low_bank0.u_macro``     ``fakeregfile_128x64``  88.344, 44.736    FN      value bank 0, element 2j    slot bit 7 = 0
+``u_slice1/u_value_buffer.u_high_bank0.u_macro``    ``fakeregfile_128x64``  152.082, 44.736   N       value bank 0, element 2j+1  slot bit 7 = 0
+``u_slice1/u_index_buffer.u_index_buffer.u_macro``  ``fakeregfile_128x64``  88.344, 7.584     FN      index buffer                none
+``u_slice2/u_value_buffer.u_low_bank1.u_macro``     ``fakeregfile_128x64``  173.448, 81.936   FN      value bank 1, element 2j    slot bit 7 = 1
+``u_slice2/u_value_buffer.u_high_bank1.u_macro``    ``fakeregfile_128x64``  237.186, 81.936   N       value bank 1, element 2j+1  slot bit 7 = 1
+``u_slice2/u_value_buffer.u_low_bank0.u_macro``     ``fakeregfile_128x64``  173.448, 44.736   FN      value bank 0, element 2j    slot bit 7 = 0
+``u_slice2/u_value_buffer.u_high_bank0.u_macro``    ``fakeregfile_128x64``  237.186, 44.736   N       value bank 0, element 2j+1  slot bit 7 = 0
+``u_slice2/u_index_buffer.u_index_buffer.u_macro``  ``fakeregfile_128x64``  173.448, 7.584    FN      index buffer                none
+``u_slice3/u_value_buffer.u_low_bank1.u_macro``     ``fakeregfile_128x64``  258.552, 81.936   FN      value bank 1, element 2j    slot bit 7 = 1
+``u_slice3/u_value_buffer.u_high_bank1.u_macro``    ``fakeregfile_128x64``  322.290, 81.936   N       value bank 1, element 2j+1  slot bit 7 = 1
+``u_slice3/u_value_buffer.u_low_bank0.u_macro``     ``fakeregfile_128x64``  258.552, 44.736   FN      value bank 0, element 2j    slot bit 7 = 0
+``u_slice3/u_value_buffer.u_high_bank0.u_macro``    ``fakeregfile_128x64``  322.290, 44.736   N       value bank 0, element 2j+1  slot bit 7 = 0
+``u_slice3/u_index_buffer.u_index_buffer.u_macro``  ``fakeregfile_128x64``  258.552, 7.584    FN      index buffer                none
+==================================================  ======================  ================  ======  ==========================  =================
+
+The west column of each slice is mirrored (FN) and the east column is not
+(N), so that all pins face the logic between the columns. The row-pointer
+RAMs stand against the north edge of the top, mirrored, with their pins
+facing east.

@@ -16,25 +16,29 @@ ports and registers are specified in the Berberis-SGU interface
 specification, which this document does not repeat.
 
 The design has two levels. The slice is hardened once and placed four times
-(``u_slice0`` to ``u_slice3``). The table gives the planned size of each
-level, with the top's cells counted without the slices.
+(``u_slice0`` to ``u_slice3``). The table gives the size of each level, with
+the top's cells counted without the slices. The cell counts are those of the
+synthesized netlists at RTL freeze, which replaced the planned 21,000 and
+16,000.
 
 =============  ======  ============================================  ========  ==============================
 Level          Copies  Contents                                      Cells     Macros
 =============  ======  ============================================  ========  ==============================
-``sgu_slice``  4       index fetch and expansion, run merge,         21,000    5 ``fakeregfile_128x64``
+``sgu_slice``  4       index fetch and expansion, run merge,         13,900    5 ``fakeregfile_128x64``
                        tracker, value buffer, drain
-``sgu_top``    1       APB, intake, row-pointer buffer, walker,      16,000    2 ``fakeram_256x64``
+``sgu_top``    1       APB, intake, row-pointer buffer, walker,      16,300    2 ``fakeram_256x64``
                        dealer, slice heads, crossbar, lanes
 =============  ======  ============================================  ========  ==============================
 
-The unit therefore holds about 100,000 placed cells and 22 macros. The
-slice parameter ``TRACKER_ENTRIES`` (written T below) sets the number of
-value requests that a slice can have outstanding. Its range is 32 to 48 and
-its planned value is 48. It is a default of ``sgu_slice`` that is not overridden
-at instantiation, and it is set after the first synthesis to bring the slice
-nearest 21,000 cells. The cell ceilings used at sign-off are twice these
-estimates, for the reason given in the Berberis-SGU design review, row R10.
+The unit therefore holds about 72,000 synthesized cells and 22 macros, and
+about 109,000 placed cells once scan, clock trees, repair buffers and taps
+are counted (section 10.2). The slice parameter ``TRACKER_ENTRIES`` (written
+T below) sets the number of value requests that a slice can have
+outstanding. Its range is 32 to 48 and its value is 48, the largest, which
+brings the slice nearest the planned 21,000 cells. It is a default of
+``sgu_slice`` that is not overridden at instantiation. The slice's cell
+ceiling at sign-off is 28,000, twice its synthesized count, and no logic is
+added or removed for size (Berberis-SGU design review, rows R10 and L4).
 
 2. Operation
 ============
@@ -227,25 +231,41 @@ Clock       Functional period   Shift period   Source
 ``pclk``    10 ns               10 ns          west edge, with the APB port
 ==========  ==================  =============  ===================================
 
-The plan drew a trunk from the corner to the middle of the slice row on M5
-and M6 with large buffers, and from it a balanced tree to the four slice
-clock pins and to the top registers. The top's tree is built by the tree
-builder from the corner port instead, with M5 wire estimates and BUFx12f,
-BUFx8 and BUFx4 buffers. It balances the four slice clock pins, whose timing
-views carry the slices' own insertion, against the top's registers, and no
-separate trunk is drawn. Each slice clock pin is at the middle of the slice's
-north edge, about 345 um of routing from the corner for slice 3. SRAM clock
-pins at both levels are taken off the tree while it is built and hung on a
-buffer of their own, fed from the nearest ungated leaf of the register
-tree.
+The core clock of the top is drawn as a trunk and two branches. From the
+corner port a trunk of four BUFx12f buffers runs down the west edge and
+east along the top of the slice row to a centre point above the middle of
+the row, 216 um of routing. There one level of an H reaches the four slice
+clock pins, which stand at the middle of each slice's north edge: a buffer
+midway between slices 0 and 1 drives both their pins, and one between
+slices 2 and 3 does the same. The registers, clock gates and row-pointer
+RAMs of the north strip hang on one buffer beside the port, from which the
+tree builder builds their tree with BUFx12f, BUFx8 and BUFx4 buffers and
+balances the gated branches against the rest. The trunk and the slice
+branch are held as drawn through the later stages.
+
+The two branches are then evened out. A slice's registers are clocked
+134 to 164 ps after its clock pin at the slow corner, which the slice's
+views give. Delay buffers go in front of the branch whose register arrivals
+are centred earlier, one for each 26 ps, first on the estimated wires of the
+clock-tree stage and again on the extracted wires of the ECO stage (run 12).
+SRAM clock pins at both levels are taken off the tree while it is built and
+hung on a buffer of their own, fed from the nearest ungated leaf.
 
 The insertion delay at the slow corner is limited to 600 ps and the skew
-over all registers of both levels to 100 ps. The budget is 300 ps from the
-port to a slice clock pin and 250 ps inside the slice, which leaves 50 ps of
-margin. Both figures are measured on the flat design at all corners, because
-the sign-off of each level sees only the registers of that level. At the
-slow corner the built trees give 246 to 341 ps of insertion and 95.1 ps of
-skew over every register and SRAM clock pin of both levels (run 09).
+over all registers of both levels to 100 ps. Both figures are measured on
+the flat design at all corners, because the sign-off of each level sees only
+the registers of that level. The skew is the latest late arrival less the
+earliest early one, with the 5% derates and without the common-path credit,
+so about 50 ps of it at the slow corner comes from the derates on a shared
+path of some 330 ps. The table gives the built figures (run 12).
+
+=======  ================  ==========  ========================
+Corner   Insertion (ps)    Skew (ps)   Spread without derates
+=======  ================  ==========  ========================
+SS       273 to 370        96.1        326 to 370 ps (44 ps)
+TT       205 to 278        73.2
+FF       165 to 230        65.1
+=======  ================  ==========  ========================
 
 4.2 Resets
 ----------
@@ -295,8 +315,13 @@ Scan bits            Clock   Level   Chains
 19                   pclk    top     one chain of the APB domain
 ===================  ======  ======  =========================================
 
-``scan_en`` reaches the slices as a buffer tree without registers. The
-chains shift at 100 MHz.
+The chains are stitched by position after global placement. Once the
+clock tree stands, the flops of each chain are taken leaf by leaf of the
+tree, in the order in which the chain first reaches each leaf, with the
+first and last stage and every synchronizer pair kept in place. A shift
+path between two flops on one leaf needs no hold buffer, while about one in
+three between leaves did (run 12). ``scan_en`` reaches the slices as a
+buffer tree without registers. The chains shift at 100 MHz.
 
 6. Floorplan
 ============
@@ -387,8 +412,10 @@ row-pointer pins in the west quarter both have a pitch of about 0.3 um.
 The slice routes signals and power on M1 to M6 and has its power pins on M6.
 The top routes signals on M1 to M7 and carries its grid on M8 and M9, joined
 down to the slice straps. The static IR drop limit of 3% per rail is shared
-as 1.5% in the slice and 1.5% in the top, because the drops of the two levels
-add. At the slow corner supply of 0.63 V, 1.5% is about 9.5 mV.
+as 1.2% in the slice and 1.8% in the top, because the drops of the two levels
+add. The shares follow the drops measured at RTL freeze (0.79% and 1.47%,
+run 09). At the slow corner supply of 0.63 V, 1.2% is about 7.6 mV and 1.8%
+about 11.3 mV.
 
 The IR drop analysis takes each macro at a fixed power. The table gives the
 figures.
@@ -469,43 +496,68 @@ with scan flops, clock gates, 5% OCV and the uncertainty in.
 -------------
 
 The self-checking testbench of ``sgu_top`` follows the Berberis-SGU
-interface specification, not the RTL. It compares each lane element, with ``lane_last``, against a reference model in
-order on each lane, and checks all register reads. It runs in Verilator and
-in the four-state simulator, in at most twelve runs that take under 40 s
-together. The table lists the runs (``+test=`` argument) and what each
-covers.
+interface specification, not the RTL. It compares each lane element, with
+``lane_last``, against a reference model in order on each lane, and checks
+all register reads. It runs in Verilator and in the four-state simulator, in
+at most twelve runs that take under 40 s together. The table lists the runs
+(``+test=`` argument) and the cases that each holds.
 
 ============  ================================================================
-Run           Coverage
+Run           Cases
 ============  ================================================================
 workload      sustained run, elements a cycle and slot-read latency
               (section 9.2)
-scattered     scattered indices of both parities and odd-length runs at
-              every offset, held to the scattered rate
+scattered     scattered indices held to the scattered rate, lone elements
+              with both index parities, runs that start at an odd element in
+              each slice, every run position, line offset and length in a
+              group, a run across two index words whose second word returns
+              20 cycles late, descriptors that end on a run with room left in
+              its line, and every tracker entry in use at a value latency of
+              4T
 offset2       sequential indices equal to element number plus 2, at a value
               latency of about 2T, held to its rate
-rows          rows of exactly eight elements for rate, then rows of zero and
-              one element
+rows          rows of exactly eight elements and rows of zero and one
+              element, each held to its rate, no rows, only empty rows, the
+              last elements below 2^40, and groups that hold only element 7
+              or only element 0 at every value ring position
 mixed         runs and scattered indices of random parity, held to the rate
-              that the model derives from the beat count of section 2.5
-backpressure  random ``lane_ready`` on each lane and random request ready
-memory        reordered and late returns, beats of several tags interleaved,
-              tight credits, and a far end that leaves reset after the unit
-errors        illegal descriptor, short and long pointer streams and a
-              decreasing pointer, each followed by a legal descriptor, with
-              ``ERROR`` read over APB
+              that the model derives from the beat count of section 2.5, with
+              bits 63:40 of the pointers set at random
+backpressure  random ``lane_ready`` on each lane and random request ready,
+              then one lane nearly stopped while the value rings stay full
+              for more than one turn
+memory        far ends that leave reset 25 cycles after the unit, reordered
+              and late returns, beats of several tags interleaved, tight
+              credits, and held returns, in which the far end withholds one
+              value request until every other request has returned. The
+              held returns are a ring-turn case, in which slice 0 runs on
+              until its value ring is full, and a sweep of 544 one-slot
+              descriptors that meets every ring position with each slot
+              half held
+errors        illegal descriptors, short and long pointer streams and
+              decreasing pointers, each followed by a legal descriptor, and a
+              stray index and value beat on each slice, with ``ERROR`` read
+              over APB
 apb           every register, reset values, strobes, write-one-to-clear,
-              errors on unmapped addresses, counters against the testbench's
-              count, access during a core reset, and a core reset of four
-              ``pclk`` cycles while a counter read waits
-core_reset    core reset alone in mid-traffic with tags outstanding, then a
-              full descriptor, with a descriptor and an APB access in the
-              first cycle after the release
-apb_reset     APB reset alone in mid-traffic, with an APB access in the first
-              cycle after the release
+              errors on unmapped addresses, ``CTRL.PAUSE`` holding a
+              descriptor, counters against the testbench's count, access
+              during a core reset, and a core reset of four ``pclk`` cycles
+              while a counter read waits
+core_reset    three core resets alone in mid-traffic with tags outstanding,
+              each followed by a full descriptor, with a descriptor and an
+              APB access in the first cycle after the release
+apb_reset     APB reset alone in mid-traffic while a counter read waits, with
+              an APB access in the first cycle after the release
 random        random descriptors, index patterns, memory behaviour and lane
               back-pressure from a seed
 ============  ================================================================
+
+In the scattered run the testbench also logs the value requests of the run
+across two index words and of the descriptors that end on a run. Each run
+of indices must leave in exactly one request that spans its beats. For
+indices 6 and 7 that is one request of length 0 at beat 3 of the line.
+These are the cases ``run_across_words`` and ``run_ends_descriptor`` of the
+note Slice protocol models, section 4.
 
 9.2 Sustained workload
 ----------------------
@@ -526,13 +578,24 @@ Murphi (``make model``, outside CI), at the smallest size at which requests
 collide. The messages model covers tagged value requests, credited returns
 through a return buffer of depth 4, interleaved beats, tag reuse and a core
 reset, and treats a message that a state does not expect as an error. The
-pipeline model follows the slice cycle by cycle with its tracker, slot and
-head-credit tables and only the stalls and bypasses of section 2.3. Together
-they check that a tag has one owner, that each element lands in its slot
-half exactly once, that no slot is read early or reallocated before it is
-drained, and that nothing deadlocks. Each model keeps a switch for a faulty
-variant (the former credit scheme, a tracker entry without address bit 3)
-that must make it fail.
+pipeline model follows the slice cycle by cycle with its word queue, run
+merge, request queue, tracker, slot and head-credit tables and only the
+stalls and bypasses of the RTL, on a ring of one group of two index words.
+Together they check that a tag has one owner, that each element lands in its
+slot half exactly once, that a run inside a line and a group leaves in one
+request, that no slot is read early or reallocated before it is drained, and
+that nothing deadlocks.
+
+The pipeline model settles the burst rule. An open burst is held for the
+next index word of its own group, however late, while that word's first
+element exists and the line has room, and it never waits past the end of
+its group or descriptor. The hold cannot deadlock, because a group takes
+all four of its slots when its first word is read, so its later words never
+wait on the value path. Each model keeps switches for faulty variants (the
+former credit scheme, a tracker entry without address bit 3, a burst that
+waits past its group, a burst issued in a cycle without a word, a drain
+bypass) that must make it fail. The runs and their state counts are
+recorded in the note Slice protocol models, section 3.
 
 9.4 Implementation checks
 -------------------------
@@ -548,25 +611,33 @@ scripts cover the rest:
 * flat timing across the hierarchy, with the insertion delay and skew of
   section 4.1,
 * the floorplan and scan targets (utilization, keep-outs, pin sides, macro
-  orientation, chains, routing layers) and the SLVT share.
+  orientation, chains, routing layers) and the SLVT share,
+* the accuracy of the Liberty views of both levels against flat timing
+  (``model-accuracy``, within 10 ps or 5% of the path),
+* the ECO stage on a routed slice with hold made to fail on purpose
+  (``eco-fault``) and on the clean slice, which it must leave as routed
+  (``eco-clean``).
 
-Each of these scripts is required to fail on a damaged input in its own
-make target: a copy of the placed slice with its east macro column turned
-(``check-floorplan-fault``), a netlist with one scan input rewired
-(``scan-shift-fault``), an RTL copy without the APB state reset
-(``four-state-fault``) and the top's parasitics with every capacitance
-fifty times its value (``flat-timing-fault``). CI runs the first three with
-the floorplan, scan shift and four-state checks. The flat timing check runs
-at SS, TT and FF in both modes on the final netlists and parasitics of both
-levels.
+Each of these scripts is required to fail on a damaged input: a copy of the
+placed slice with its east macro column turned (``check-floorplan-fault``),
+a netlist with one scan input rewired (``scan-shift-fault``), an RTL copy
+without the APB state reset (``four-state-fault``), the top's parasitics
+with every capacitance fifty times its value (``flat-timing-fault``) and a
+slice view with every cell delay a fifth longer (``model-accuracy-fault``).
+The sign-off configurations plant the first four as their own faults too.
+CI runs the floorplan, scan shift and four-state checks with their faults.
+The flat timing check runs at SS, TT and FF in both modes on the final
+netlists and parasitics of both levels.
 
 10. Status
 ==========
 
-The RTL is frozen from commit ``e4b764c`` on. Both levels are signed off
-on that RTL (run 09), and coverage runs in CI with the other function
-checks. A later change to the RTL or the scripts of this design is made as an
-ECO on its routed database, with its own sign-off configuration.
+The RTL is frozen from commit ``e4b764c`` on, and no RTL change followed.
+After the freeze the layout scripts were completed for closure, with the
+clock trunk of section 4.1, the scan order by clock leaf of section 5 and
+the ECO stage, which repairs the routed database on extracted parasitics
+before the final stage (run 12). A later change to the RTL of this design is
+made as an ECO on its routed database, with its own sign-off configuration.
 
 10.1 Outlines at RTL freeze
 ---------------------------
@@ -594,3 +665,29 @@ sgu_slice  72.144 x 108.0          74.304 x 110.16         8,185
 sgu_top    329.616 x 170.64        333.936 x 174.96        58,425
 =========  ======================  ======================  ===========
 
+
+10.2 Placed cells
+-----------------
+
+The table gives the placed cells of each level by kind from the final
+databases of run 12. Logic is the synthesized logic apart from flops and
+clock gates, and the repair kinds are the buffers and resized cells that
+each repair step added. Fill is not counted.
+
+==================  =========  =========  ===========
+Kind                sgu_slice  sgu_top    Unit
+==================  =========  =========  ===========
+Logic               9,050      8,843      45,043
+Scan flops          4,712      6,581      25,429
+Clock gates         159        51         687
+Port buffers        612        2,108      4,556
+Slew repair         0          4,863      4,863
+Setup repair        1,188      4,504      9,256
+Hold repair         1,169      3,814      8,490
+Clock buffers       133        570        1,102
+Taps                1,206      4,763      9,587
+Total               18,229     36,097     109,013
+==================  =========  =========  ===========
+
+The unit column counts the slice four times. The unit holds 109,013 placed
+cells against the 100,000 of the plan.
