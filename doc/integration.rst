@@ -10,9 +10,10 @@ The sparse-index gather unit (``sgu_top``) is a hard block of
 contains four placed copies of the hardened slice (``sgu_slice``,
 74.304 x 110.16 um) and 22 SRAM macros. Its ports and registers are
 specified in the Berberis-SGU interface specification, and its design in the
-Berberis-SGU specification. Both levels are signed off at the targets of the
-specification (run 12). Figures below come from run 12 unless another run is
-named.
+Berberis-SGU specification. This note goes with release 1.0 (commit
+``351bd42``, tag ``v1.0``), in which both levels are signed off at the
+targets of the specification (run 13). Figures below come from run 12,
+which the release repeated exactly, unless another run is named.
 
 2. Clocks
 =========
@@ -147,8 +148,11 @@ and M9 its grid. The slices have their power pins on M6 and are joined to
 the top grid inside the block. The chip grid joins the block on M9.
 
 The block's static IR drop is shared as 1.2% in the slice and 1.8% in the
-top, 3% per rail below the block's M9 pins at 0.63 V. The drop of the chip
-grid above those pins adds to it and is the chip's own. Each two-port macro
+top, 3% per rail below the block's M9 pins at 0.63 V. With ideal supplies
+at those pins the block drops 0.73% in the slice and 1.47% in the top,
+2.20% in all, worst at the supply pins of slices 1 to 3 (run 12). The chip's
+grid must hold the block's M9 pins at the supply, and its own drop above
+them comes on top of the block's. Each two-port macro
 is taken at 2.5 mW and each single-port macro at 3.5 mW, 57 mW for the 22
 macros. The block's power at the sustained workload is given in the README
 of the release.

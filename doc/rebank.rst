@@ -100,7 +100,8 @@ Measured, bench run workload        5
 The measured figure is the testbench's ``FIGURE slot_read_cycles``, the
 worst interval over 12,007 slots of the workload run. The sign-off bench
 check of both levels reported 5 cycles and a sustained rate of 8.0 elements
-a cycle on line-aligned sequential indices in run 12, on
+a cycle on line-aligned sequential indices in run 12 and again in the
+release run 13, on
 the RTL frozen at commit ``e4b764c``. The figures rest on the project's own
 models of the register-file macros, which read in the cycle after the read
 edge as the Liberty view states. The planned edges are given in the
@@ -110,8 +111,8 @@ Berberis-SGU specification, section 2.4.
 ===================
 
 The table lists the 22 macros of the unit from the final DEFs of run 12,
-with each slice's macros at their place on the die.
-It is written by ``make macro-table``, which also checks that every macro is
+which are those of release 1.0 (run 13), with each slice's macros at their
+place on the die. It is written by ``make macro-table``, which also checks that every macro is
 of a listed shape and that no withdrawn shape is instanced. The check
 passed, and it fails on a copy of the top in which one row-pointer RAM is
 given the withdrawn 512 x 64 shape (``make macro-table-fault``).

@@ -37,6 +37,7 @@ Run    Level        Stage          WNS (ps)   TNS (ps)  Hold    Overflow    DRC 
 11     both         view accuracy  n/a        n/a       n/a     n/a         n/a  100 rows within limits, 4 listed
 12     sgu_slice    sign-off       +26.2      0         +5.1    0           0    SIGNOFF PASS, 57.1%, 8,185 um2
 12     sgu_top      sign-off       +43.3      0         +5.0    0           0    SIGNOFF PASS, trunk and ECO stage
+13     both         release        +26.2      0         +5.0    0           0    clean checkout, both PASS, v1.0
 =====  ===========  =============  =========  ========  ======  ==========  ===  ==================================
 
 Runs 03 and 04 are trials that were not kept. Their records give the
@@ -47,4 +48,6 @@ overflow is that of global routing. Run 09 is the first in which both
 levels pass, and run 10 repeats it from a clean checkout with make signoff.
 Its row gives the worse level's figure, the slice's setup and the top's hold.
 Run 11 compares the Liberty views with flat timing on the build of run 12,
-which drew the clock trunk and added the ECO stage.
+which drew the clock trunk and added the ECO stage. Run 13 is release 1.0,
+built from a clean checkout with make signoff and judged with the release
+bars; its row gives the slice's setup and the top's hold.

@@ -19,14 +19,17 @@ north strip, the four slices along the south edge with the channels between
 them, and the clock trunk from the corner down the west edge and along the top
 of the slice row. The routed slice is in `doc/images/sgu_slice_routed.png`.
 
-**Status: signed off.** Both levels gave SIGNOFF PASS on the build of run 12
-(commit `bb7daa6`, layout of `ceae313`), and the project's own checks pass on
-the same build. The RTL is frozen at commit `e4b764c`.
+**Status: signed off, release 1.0.** Release 1.0 is commit `351bd42`,
+tagged `v1.0`. From a clean checkout of it, `make signoff` gave SIGNOFF PASS
+at both levels and the project's own checks passed, and `signoff run
+--release` passed at both levels (run 13). The release rebuilt the layout of
+run 12 byte for byte, so the figures below stand for it. The RTL is frozen
+at commit `e4b764c`.
 
 ## Targets
 
-The figures come from run 12 in `runs/`, a build of commit `bb7daa6`,
-unless another run is named. Timing
+The figures come from run 12 in `runs/`, a build of commit `bb7daa6`, which
+the release run 13 repeated exactly, unless another run is named. Timing
 figures are the sign-off's, with extracted parasitics and 5% OCV. Setup is at
 the slow corner and hold at the fast one.
 
