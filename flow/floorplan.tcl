@@ -34,9 +34,10 @@ if {[llength [info procs guide_regions]]} {
 
 # ---- Pins --------------------------------------------------------------------
 
+# The pins stand where release 1.0 put them, since the slice's abstract and
+# the top's LEF are hand-off views. The table is generated from that layout.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-constrain_pins
-place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1]
+source $flow_dir/pins/$design.tcl
 
 # ---- Checks ------------------------------------------------------------------
 

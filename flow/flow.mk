@@ -34,6 +34,7 @@ previous_11_final       := 10_eco
 
 FINAL_STAGE := 11_final
 
+more_inputs_2_floorplan  := flow/pins/sgu_slice.tcl flow/pins/sgu_top.tcl
 more_inputs_8_clock_tree := flow/clock_trunk.tcl flow/clock_balance.tcl flow/scan_reorder.tcl
 more_inputs_10_eco       := flow/clock_balance.tcl
 
@@ -69,7 +70,7 @@ stage_input = $(if $(previous_$(2)),$(call checkpoint,$(1),$(previous_$(2))),$(N
 
 define layout_stage
 $(BUILD)/$(1)/$(2)/inputs.sha: $(call stage_input,$(1),$(2)) flow/$(script_$(2)).tcl \
-    $(more_inputs_$(2)) flow/common.tcl flow/$(1).tcl $(SDC_$(1)) $(VIEWS_$(1)) FORCE
+    $(more_inputs_$(2)) flow/common.tcl flow/$(1).tcl $(SDC_$(1)) $(VIEWS_$(1)) $(PNR_TOOL_FILES) FORCE
 	$$(call update_stamp,$(1) $(2) $(CORNER) $(corners_$(2)))
 
 $(call checkpoint,$(1),$(2)): $(BUILD)/$(1)/$(2)/inputs.sha

@@ -138,3 +138,27 @@ macro-table-fault: $(call final_file,sgu_top,def) $(call final_file,sgu_slice,de
 	  echo "the macro table passed a withdrawn shape"; exit 1; fi
 	@grep 'withdrawn shape fakeram_512x64' $(dir $(MACRO_FAULT_DEF))/check.log
 	@echo "the macro table rejects a withdrawn shape"
+
+# ---- Pins against release 1.0 -----------------------------------------------
+# The abstracts are hand-off views, so every signal pin must keep the shape
+# and place that release 1.0 gave it.
+
+.PHONY: pin-check pin-check-fault
+
+pin-check: $(BUILD)/handoff/sgu_slice/sgu_slice.lef $(BUILD)/handoff/sgu_top/sgu_top.lef
+	python3 scripts/lef_pins.py tests/reference/sgu_slice_pins.txt $(BUILD)/handoff/sgu_slice/sgu_slice.lef
+	python3 scripts/lef_pins.py tests/reference/sgu_top_pins.txt $(BUILD)/handoff/sgu_top/sgu_top.lef
+
+# The check must fail on an abstract with one pin moved by a track.
+PIN_FAULT_LEF := $(BUILD)/pin_fault/sgu_top.lef
+
+$(PIN_FAULT_LEF): $(BUILD)/handoff/sgu_top/sgu_top.lef
+	@mkdir -p $(@D)
+	awk '/^  PIN clk$$/ {pin = 1} pin && /RECT/ {$$2 = $$2 + 0.144; $$4 = $$4 + 0.144; pin = 0} {print}' $< > $@
+	! cmp -s $< $@
+
+pin-check-fault: $(PIN_FAULT_LEF)
+	@if python3 scripts/lef_pins.py tests/reference/sgu_top_pins.txt $< > $(BUILD)/pin_fault/check.log 2>&1; then \
+	  echo "the pin check passed a moved pin"; exit 1; fi
+	grep -q "moved or missing: clk " $(BUILD)/pin_fault/check.log
+	@echo "the pin check rejects a moved pin"
