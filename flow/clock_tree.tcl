@@ -153,6 +153,7 @@ if {[info exists trunk_cell]} {
 # ---- Scan order by clock leaf ---------------------------------------------------
 
 source $flow_dir/scan_reorder.tcl
+estimate_parasitics -placement
 reorder_scan_chains [concat {*}[dict values $scan_chains]]
 
 # ---- Port budgets behind the tree ---------------------------------------------
@@ -166,8 +167,10 @@ read_constraints $::env(SDC_FILE)
 
 estimate_parasitics -placement
 repair_electrical
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_setup
+if {$clock_tree_hold} {
+  repair_hold
+}
 
 # ---- Legal placement ---------------------------------------------------------
 

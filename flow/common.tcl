@@ -116,6 +116,11 @@ proc setup_design {{sdc ""}} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
   read_constraints [expr {$sdc eq "" ? $::env(SDC_FILE) : $sdc}]
+
+  # Settings of the router's own come from the tool set.
+  if {[info exists ::env(PNR_SETTINGS)]} {
+    source $::env(PNR_SETTINGS)
+  }
 }
 
 # ---- Checks ------------------------------------------------------------------
@@ -168,10 +173,27 @@ proc check_constraints {} {
 # their nets no slew and the repair of slew and capacitance passes them by.
 # The case analysis is lifted while those limits are repaired.
 proc repair_electrical {} {
+  global slew_margin
   set held [get_ports -quiet {scan_en scan_mode}]
   unset_case_analysis $held
-  repair_design
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   set_case_analysis 0 $held
+}
+
+proc repair_setup {} {
+  global setup_margin
+  repair_timing -setup -setup_margin $setup_margin
+}
+
+# Hold is padded with the kit's delay cells, which the library's bar on
+# fractional drives would keep out: one HB4xp67 gives the delay of two to
+# three BUFx2 in less area.
+proc repair_hold {} {
+  global hold_margin
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $delay_cells
 }
 
 # Every port net is held as the port buffers left it, the port and its
@@ -198,7 +220,24 @@ proc keep_port_nets {} {
       set inst [$iterm getInst]
       if {[string match BUF* [[$inst getMaster] getName]]} {
         $inst setDoNotTouch 1
+        hold_feed_through $inst
       }
+    }
+  }
+}
+
+# A port buffer's net that runs straight to a hardened level is held as the
+# stub that it is, so that the top never pads the memory ports, which the
+# slice pads behind its own pins.
+proc hold_feed_through {buffer} {
+  foreach iterm [$buffer getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set others [lsearch -all -inline -not -exact [lmap each [$net getITerms] {$each getInst}] $buffer]
+    if {[llength $others] == 1 && [[[lindex $others 0] getMaster] getName] in $::block_masters} {
+      $net setDoNotTouch 1
     }
   }
 }

@@ -12,10 +12,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 estimate_parasitics -placement
 buffer_ports
+
+# Port buffering passes by the inputs held by case analysis, so the scan
+# enables get theirs here, and repair builds their trees behind it.
+foreach name {scan_en scan_mode} {
+  if {[llength [get_ports -quiet $name]]} {
+    insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -net $name \
+      -buffer_name ${name}_input -net_name ${name}_buffered
+  }
+}
 keep_port_nets
 repair_electrical
-repair_timing -setup
-
+repair_setup
 # ---- Legal placement ---------------------------------------------------------
 
 detailed_placement

@@ -188,8 +188,8 @@ if {$total == 0 && !$rebuild} {
     }
   }
   repair_electrical
-  repair_timing -setup
-  repair_timing -hold -hold_margin $hold_margin
+  repair_setup
+  repair_hold
   route_changes repair $standing $wired
   extract repaired
   violations repaired

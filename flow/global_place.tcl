@@ -1,6 +1,6 @@
 # ==============================================================================
 # global_place.tcl
-# Global placement with the pins placed again
+# Timing-driven global placement
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -8,15 +8,10 @@ open_stage 4_scan_swap
 setup_design
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# ---- Pins from a first placement ---------------------------------------------
-
-global_placement -skip_io -density $place_density
-constrain_pins
-place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1]
-
 # ---- Placement ---------------------------------------------------------------
 
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density \
+  -keep_resize_below_overflow $place_keep_resize
 
 # ---- Checks ------------------------------------------------------------------
 

@@ -23,8 +23,8 @@ global_route -congestion_report_file $route_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_electrical
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_setup
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $route_dir/congestion_repair.rpt
 check_placement -verbose

@@ -69,6 +69,17 @@ proc drop_dangling {net} {
   }
 }
 
+# The leaves are taken latest first, so that each step from one leaf to the
+# next is clocked no later at its capture than at its launch and needs no
+# hold buffer.
+proc leaf_arrival {flop} {
+  set arrival [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    error "no clock arrival at [$flop getName]"
+  }
+  return $arrival
+}
+
 proc reorder_scan_chains {bits} {
   set moved 0
   set removed {}
@@ -95,11 +106,12 @@ proc reorder_scan_chains {bits} {
     foreach unit [lrange $units 1 end-1] {
       set leaf [[[lindex $unit 0] findITerm CLK] getNet]
       if {![dict exists $rank $leaf]} {
-        dict set rank $leaf [dict size $rank]
+        dict set rank $leaf [list [leaf_arrival [lindex $unit 0]] [dict size $rank]]
       }
-      lappend keyed [list [dict get $rank $leaf] $unit]
+      lappend keyed [list {*}[dict get $rank $leaf] $unit]
     }
-    set middle [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+    set middle [lmap entry [lsort -real -decreasing -index 0 [lsort -integer -index 1 $keyed]] \
+                  {lindex $entry 2}]
     set order  [concat [list [lindex $units 0]] $middle [list [lindex $units end]]]
 
     set previous ""

@@ -38,7 +38,6 @@ set east_edge_grid {0.048 0.018}
 
 set signal_layers      M2-M6
 set clock_layers       M4-M6
-set pin_layers         {M4 M5}
 set supply_pin_layers  {M6}
 
 # ---- Pins --------------------------------------------------------------------
@@ -69,6 +68,10 @@ set macro_grids {
 # ---- Placement and scan ------------------------------------------------------
 
 set place_density 0.62
+
+# The placer buffers nothing, as at the top, and repair after placement
+# buffers what fails.
+set place_keep_resize 0
 set scan_chains {
   clk {0 1 2 3}
 }
@@ -88,6 +91,18 @@ set hung_clock_pins   {fakeregfile_128x64 {wclk rclk}}
 # Flat timing across the levels reads hold inside the slice a few ps worse
 # than the slice alone, so hold is repaired to a margin.
 set hold_margin       5
+
+# The slice's own nets end at cells whose tables reach the slew limit, so
+# repair takes it as it is. Setup is repaired 10 ps past zero, because the
+# worst paths (the address sums from cfg_ into the work queue) move by that
+# much from one placement to the next.
+set slew_margin       0
+set setup_margin      10
+
+# Hold is repaired first on the global routes, because buffers sized on the
+# placement's wire estimates padded the memory-port inputs about 20 ps past
+# the margin at FF.
+set clock_tree_hold   0
 
 # ---- Routing -----------------------------------------------------------------
 
@@ -181,29 +196,4 @@ proc place_macros {} {
     $inst setPlacementStatus FIRM
     puts [format "macro %-40s %s at %.3f %.3f" [$inst getName] [dict get $column_orient $column] $x $y]
   }
-}
-
-# Pins keep between the macro columns, where the logic that they serve sits.
-proc constrain_pins {} {
-  global pin_sides clock_pin pin_layers
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set die   [$block getDieArea]
-  set width [expr {[$die xMax] / double($units)}]
-  set height [expr {[$die yMax] / double($units)}]
-  set column 0.0
-  foreach inst [macro_instances] {
-    set column [expr {max($column, [[$inst getMaster] getWidth] / double($units))}]
-  }
-  set from [expr {$column + 3.0}]
-  set to   [expr {$width - $column - 3.0}]
-  foreach {side patterns} $pin_sides {
-    set names {}
-    foreach port [get_ports $patterns] {
-      lappend names [get_name $port]
-    }
-    set_io_pin_constraint -pin_names $names -region $side:$from-$to
-  }
-  place_pin -pin_name $clock_pin -layer [lindex $pin_layers 1] \
-    -location [list [expr {$width / 2}] $height] -force_to_die_boundary
 }

@@ -41,19 +41,16 @@ set lane_band    15.0
 
 set signal_layers      M2-M7
 set clock_layers       M4-M7
-set pin_layers         {M4 M5}
 set supply_pin_layers  {M9}
 
 # ---- Pins --------------------------------------------------------------------
 
-# North edge stretches are shares of the die width, and the lanes split their
-# stretch in eight, lane 0 west. The west pins take the edge beside the strip.
+# The pins are placed from the table of release 1.0 (pins/sgu_top.tcl). These
+# groups say where they stand, for the floorplan check and the lane guides:
+# the lanes share the middle half of the north edge in eight, lane 0 west.
 set clock_pin      clk
-set clock_share    0.01
 set corner_pins    {rst_n}
-set corner_share   {0.0 0.03}
 set input_pins     {desc_* rowptr_*}
-set input_share    {0.03 0.25}
 set lane_pins      {lane_valid lane_ready lane_last lane_data}
 set lane_share     {0.25 0.75}
 set west_pins      {pclk presetn apb_* scan_*}
@@ -90,6 +87,11 @@ set macro_grids {
 # ---- Placement and scan ------------------------------------------------------
 
 set place_density 0.55
+
+# The placer buffers nothing. Its buffers stood on the long nets to the
+# slices and lanes and mostly stayed to the end, where repair after
+# placement needs few.
+set place_keep_resize 0
 set scan_chains {
   clk  {16 17 18}
   pclk {19}
@@ -118,6 +120,13 @@ set clock_macro_cell  BUFx12f_ASAP7_75t_L
 set clock_max_skew    40
 set hung_clock_pins   {fakeram_256x64 {clk}}
 set hold_margin       5
+
+# Repair keeps 10% under the libraries' slew and capacitance limits, because
+# the slice views' input tables end at 311 ps and a slower edge at a slice
+# pin would be timed by extrapolation.
+set slew_margin       10
+set setup_margin      0
+set clock_tree_hold   1
 
 # ---- ECO -----------------------------------------------------------------------
 
@@ -209,68 +218,5 @@ proc guide_regions {} {
     set start [expr {$from * $width + $lane * $step}]
     guide lane$lane [format $lane_prefix $lane] \
       [list $start [expr {$top - $lane_band}] [expr {$start + $step}] $top]
-  }
-}
-
-proc port_names {patterns} {
-  set names {}
-  foreach port [get_ports $patterns] {
-    lappend names [get_name $port]
-  }
-  return $names
-}
-
-proc constrain_pins {} {
-  global clock_pin clock_share corner_pins corner_share input_pins input_share
-  global lane_pins lane_share west_pins slice_pins pin_layers
-  set block  [ord::get_db_block]
-  set units  [$block getDbUnitsPerMicron]
-  set width  [expr {[[$block getDieArea] xMax] / double($units)}]
-  set height [expr {[[$block getDieArea] yMax] / double($units)}]
-
-  place_pin -pin_name $clock_pin -layer [lindex $pin_layers 1] \
-    -location [list [expr {$clock_share * $width}] $height] -force_to_die_boundary
-  lassign $corner_share from to
-  set_io_pin_constraint -pin_names [port_names $corner_pins] \
-    -region top:[expr {$from * $width}]-[expr {$to * $width}]
-  lassign $input_share from to
-  set_io_pin_constraint -pin_names [port_names $input_pins] \
-    -region top:[expr {$from * $width}]-[expr {$to * $width}]
-
-  lassign $lane_share from to
-  set step [expr {($to - $from) * $width / 8}]
-  for {set lane 0} {$lane < 8} {incr lane} {
-    set names {}
-    foreach name $lane_pins {
-      set bits [llength [get_ports $name\[*\]]]
-      set per_lane [expr {$bits / 8}]
-      for {set bit [expr {$lane * $per_lane}]} {$bit < ($lane + 1) * $per_lane} {incr bit} {
-        lappend names $name\[$bit\]
-      }
-    }
-    set start [expr {$from * $width + $lane * $step}]
-    set_io_pin_constraint -pin_names $names -region top:$start-[expr {$start + $step}]
-  }
-
-  set slices [slice_instances]
-  set strip  [[[lindex $slices 0] getBBox] yMax]
-  set_io_pin_constraint -pin_names [port_names $west_pins] \
-    -region left:[expr {$strip / double($units) + 2.0}]-[expr {$height - 2.0}]
-
-  # Each slice's memory port pins stand right below the same pins of that
-  # slice, so the top wires them straight down.
-  set count [llength $slices]
-  foreach port [get_ports $slice_pins] {
-    set name [get_name $port]
-    if {![regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
-      error "port $name is not a per-slice bus"
-    }
-    set per_slice [expr {[llength [get_ports $bus\[*\]]] / $count}]
-    set inst [lindex $slices [expr {$bit / $per_slice}]]
-    set pin  [expr {$per_slice == 1 ? $bus : "$bus\[[expr {$bit % $per_slice}]\]"}]
-    set box  [[$inst findITerm $pin] getBBox]
-    set x    [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
-    place_pin -pin_name $name -layer [lindex $pin_layers 1] -location [list $x 0] \
-      -force_to_die_boundary
   }
 }
