@@ -61,6 +61,8 @@ include scripts/sim_checks.mk
 -include model/model.mk
 include flow/views.mk
 include scripts/accuracy.mk
+include scripts/causes.mk
+include scripts/ports.mk
 
 # ---- Content stamps ---------------------------------------------------------
 # A stage reruns when the content of its inputs changes, not their dates. Its
@@ -123,7 +125,7 @@ views: views-slice
 OWN_CHECKS := check-floorplan-slice check-floorplan-top check-floorplan-fault \
               scan-shift four-state four-state-netlist four-state-fault flat-timing \
               flat-timing-fault eco-clean eco-fault model-accuracy model-accuracy-fault \
-              macro-table macro-table-fault
+              macro-table macro-table-fault pin-check pin-check-fault
 
 # The checks are called through another name for make, so that make -n lists
 # the recipe and runs none of it.
