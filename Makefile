@@ -125,7 +125,8 @@ views: views-slice
 OWN_CHECKS := check-floorplan-slice check-floorplan-top check-floorplan-fault \
               scan-shift four-state four-state-netlist four-state-fault flat-timing \
               flat-timing-fault eco-clean eco-fault model-accuracy model-accuracy-fault \
-              macro-table macro-table-fault pin-check pin-check-fault
+              macro-table macro-table-fault pin-check pin-check-fault port-timing \
+              port-timing-fault
 
 # The checks are called through another name for make, so that make -n lists
 # the recipe and runs none of it.
