@@ -48,8 +48,8 @@ keep_port_nets
 # ---- Macro clock pins on the register tree -----------------------------------
 
 # Each macro gets a buffer of its own beside its clock pins, driven from the
-# net that feeds the nearest leaf buffer, so that it is clocked at the leaf
-# level like the registers around it. A leaf is a net of the tree that drives
+# net that feeds the nearest leaf buffer, or a level or more above it where
+# the level asks, so that it is clocked like the registers around it. A leaf is a net of the tree that drives
 # register clock pins and reaches the clock port through buffers alone, so
 # it is never behind a clock gate.
 proc driver_of {net} {
@@ -127,6 +127,13 @@ dict for {name entries} $pins_by_macro {
     error "clock $port has no ungated leaf for $name"
   }
   set feed [[[lindex $best 0] findITerm A] getNet]
+  for {set level 0} {$level < $macro_clock_lift} {incr level} {
+    set driver [driver_of $feed]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
 
   # The buffer starts at the pins, and the legalizer takes it out of the
   # macro's halo.

@@ -220,15 +220,29 @@ proc keep_port_nets {} {
       set inst [$iterm getInst]
       if {[string match BUF* [[$inst getMaster] getName]]} {
         $inst setDoNotTouch 1
-        hold_feed_through $inst
+        if {[memory_port [$port getName]]} {
+          hold_feed_through $inst
+        }
       }
     }
   }
 }
 
-# A port buffer's net that runs straight to a hardened level is held as the
-# stub that it is, so that the top never pads the memory ports, which the
-# slice pads behind its own pins.
+proc memory_port {name} {
+  if {![info exists ::slice_pins]} {
+    return 0
+  }
+  foreach pattern $::slice_pins {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A memory port's buffer net runs straight to the slice pin above it and is
+# held as the stub that it is, so that the top never pads the memory ports,
+# which the slice pads behind its own pins.
 proc hold_feed_through {buffer} {
   foreach iterm [$buffer getITerms] {
     set net [$iterm getNet]

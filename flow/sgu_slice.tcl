@@ -88,16 +88,22 @@ set clock_cells       {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_macro_cell  BUFx12f_ASAP7_75t_L
 set clock_max_skew    30
 set hung_clock_pins   {fakeregfile_128x64 {wclk rclk}}
+
+# The register file clock pins hang one level above the nearest leaf. At the
+# leaf they came 22 ps after the slice's latest register, and they were the
+# latest pins of the unit.
+set macro_clock_lift  1
+
 # Flat timing across the levels reads hold inside the slice a few ps worse
 # than the slice alone, so hold is repaired to a margin.
 set hold_margin       5
 
 # The slice's own nets end at cells whose tables reach the slew limit, so
-# repair takes it as it is. Setup is repaired 10 ps past zero, because the
-# worst paths (the address sums from cfg_ into the work queue) move by that
-# much from one placement to the next.
+# repair takes it as it is. Setup is repaired 20 ps past zero, because the
+# worst paths (the address sums from cfg_ into the work queue) came out 17
+# to 29 ps at sign-off from one placement to the next with 10 ps.
 set slew_margin       0
-set setup_margin      10
+set setup_margin      20
 
 # Hold is repaired first on the global routes, because buffers sized on the
 # placement's wire estimates padded the memory-port inputs about 20 ps past

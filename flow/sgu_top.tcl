@@ -119,7 +119,11 @@ set clock_cells       {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_macro_cell  BUFx12f_ASAP7_75t_L
 set clock_max_skew    40
 set hung_clock_pins   {fakeram_256x64 {clk}}
-set hold_margin       5
+set macro_clock_lift  0
+
+# Sign-off's own extraction reads hold up to 3 ps below the router's, and
+# each level must keep 5 ps, so hold is repaired to 7 ps.
+set hold_margin       7
 
 # Repair keeps 10% under the libraries' slew and capacitance limits, because
 # the slice views' input tables end at 311 ps and a slower edge at a slice
