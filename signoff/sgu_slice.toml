@@ -25,19 +25,19 @@ sdc  = ["constraints/sgu_slice_shift.sdc"]
 # The slice's own budgets, derived in the functional constraints from the
 # top's locked budgets and the wire across the top. The memory ports carry
 # the top's 365 ps plus 20 ps for the top's port buffer and stub, and their
-# inputs a minimum of -25 ps in both modes, since the slice pads them for
+# inputs a minimum of -32 ps in both modes, since the slice pads them for
 # hold and the top does not.
 
 [[timing.port]]
 name      = "idx_*"
 modes     = ["func", "shift"]
-input_ns  = [-0.025, 0.385]
+input_ns  = [-0.032, 0.385]
 output_ns = [0.0, 0.385]
 
 [[timing.port]]
 name      = "val_*"
 modes     = ["func", "shift"]
-input_ns  = [-0.025, 0.385]
+input_ns  = [-0.032, 0.385]
 output_ns = [0.0, 0.385]
 
 [[timing.port]]
