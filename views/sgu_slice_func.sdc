@@ -68,15 +68,24 @@ set head_outputs   [get_ports {head_valid head_pos* head_data* head_mask* head_l
 set config_inputs  [get_ports {cfg_index_base* cfg_value_base*}]
 set status_outputs [get_ports {stat_idle stat_error}]
 
+# The memory-port inputs are padded for hold here and not in the top, whose
+# feed-through is its port buffer and a straight stub that its layout holds.
+# Their minimum is that feed-through's fastest delay at FF counted from the
+# slice's own reference. The top's timing clocks the slice registers after
+# its own reference register, so the data reached a slice pin up to 29 ps
+# before the slice's reference in the layouts tried (run 15), and the budget
+# keeps 3 ps under that. The maximum stays the top's 365 ps plus the slowest
+# feed-through at SS, 17 ps, rounded up. The outputs keep 0 ps.
+
 # ---- Index port -------------------------------------------------------------
 set_input_delay  {*}$outside -max 385 $index_inputs
-set_input_delay  {*}$outside -min 0   $index_inputs
+set_input_delay  {*}$outside -min -32 $index_inputs
 set_output_delay {*}$outside -max 385 $index_outputs
 set_output_delay {*}$outside -min 0   $index_outputs
 
 # ---- Value port -------------------------------------------------------------
 set_input_delay  {*}$outside -max 385 $value_inputs
-set_input_delay  {*}$outside -min 0   $value_inputs
+set_input_delay  {*}$outside -min -32 $value_inputs
 set_output_delay {*}$outside -max 385 $value_outputs
 set_output_delay {*}$outside -min 0   $value_outputs
 

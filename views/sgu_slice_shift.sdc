@@ -47,15 +47,18 @@ set head_outputs   [get_ports {head_valid head_pos* head_data* head_mask* head_l
 set config_inputs  [get_ports {cfg_index_base* cfg_value_base*}]
 set status_outputs [get_ports {stat_idle stat_error}]
 
+# The memory-port inputs keep the functional minimum of -32 ps, because
+# hold does not scale with the shift clock.
+
 # ---- Index port -------------------------------------------------------------
 set_input_delay  {*}$outside -max 385 $index_inputs
-set_input_delay  {*}$outside -min 0   $index_inputs
+set_input_delay  {*}$outside -min -32 $index_inputs
 set_output_delay {*}$outside -max 385 $index_outputs
 set_output_delay {*}$outside -min 0   $index_outputs
 
 # ---- Value port -------------------------------------------------------------
 set_input_delay  {*}$outside -max 385 $value_inputs
-set_input_delay  {*}$outside -min 0   $value_inputs
+set_input_delay  {*}$outside -min -32 $value_inputs
 set_output_delay {*}$outside -max 385 $value_outputs
 set_output_delay {*}$outside -min 0   $value_outputs
 
