@@ -26,7 +26,7 @@ set kinds {
   tap         {^TAPCELL|^PHY_|^TAP_}
   fill        {^FILLER}
   clock       {^clkbuf_|^clkload|^delaybuf}
-  ports       {^input\d+$|^output\d+$}
+  ports       {^input\d+$|^output\d+$|^scan_(en|mode)_input\d*$}
   slew        {^load_slew\d+$|^max_length\d+$|^wire\d+$}
   setup       {^rebuffer\d+$|^split\d+$|^remap\d+$|^sizeup|^gate_clone}
   hold        {^hold\d+$}

@@ -126,7 +126,7 @@ foreach inst [$block getInsts] {
     fail "cell $name is missing from the $stage DEF"
   }
   set kind ""
-  if {[regexp {^(input|output)\d+$} $name]} {
+  if {[regexp {^(input|output)\d+$|^scan_(en|mode)_input\d*$} $name]} {
     set kind port
   } elseif {[regexp {^(load_slew|max_length|wire)\d+$} $name]} {
     set kind slew
