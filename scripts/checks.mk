@@ -154,7 +154,7 @@ PIN_FAULT_LEF := $(BUILD)/pin_fault/sgu_top.lef
 
 $(PIN_FAULT_LEF): $(BUILD)/handoff/sgu_top/sgu_top.lef
 	@mkdir -p $(@D)
-	awk '/^  PIN clk$$/ {pin = 1} pin && /RECT/ {$$2 = $$2 + 0.144; $$4 = $$4 + 0.144; pin = 0} {print}' $< > $@
+	awk '/^  PIN clk$$/ {pin = 1} pin && /^ *RECT / {$$2 = $$2 + 0.144; $$4 = $$4 + 0.144; pin = 0} {print}' $< > $@
 	! cmp -s $< $@
 
 pin-check-fault: $(PIN_FAULT_LEF)
