@@ -295,9 +295,9 @@ same form.
        the hold uncertainty and the derates in delay against their 0 ps
        minimum budget, and their hold buffers rose from 560 to 2,242.
      - minor
-     - None. The minimum port budget is locked, and clocking the slices
-       early again would spend the skew that the trunk saves. The class is
-       counted and listed.
+     - None in release 1.0. The minimum port budget is locked, and clocking
+       the slices early again would spend the skew that the trunk saves.
+       Release 1.1 pads these inputs in the slice alone (L19).
      - Hold classes of the top (run 12)
    * - L14
      - The flow had no stage for the last repairs of a routed database.
@@ -334,6 +334,105 @@ same form.
      - ``make pictures`` draws each routed level with the supply grid, fill
        and signal wires hidden, and the top's VDD drop map.
      - Pictures of run 12
+   * - L18
+     - Release 1.0's top placed 31,334 cells from 16,295 synthesized, 13,181
+       of them in repair. The timing-driven placement had buffered the long
+       nets to the slices and lanes (3,481 of its buffers stayed), and the
+       repair on global routes added 4,863 buffers as noise cures for nets
+       into or over the slices, which no sign-off limit asks for.
+     - moderate
+     - The placer keeps the netlist, the router's noise cures are off and
+       repair keeps a stated margin under the slew and capacitance limits
+       (10% at the top, where the slice views' tables end at 311 ps). The
+       scan enables get port buffers of their own, so that their trees are
+       built. The top places 22,135 cells in 3,952 um2.
+     - ``make repair-causes`` on release 1.0 (run 14) and on the release
+       1.1 build (run 15)
+   * - L19
+     - Each memory-port input was padded for hold twice: in the slice against
+       a 0 ps minimum from its own reference, and in the top against its own
+       reference through the slice's hold arcs (2,242 buffers). The unit
+       carried 8,490 hold buffers.
+     - moderate
+     - The slice pads them alone, against a minimum of -32 ps derived from
+       the top's feed-through as built, and the top holds each memory
+       port's buffer net as the stub that it is. The top now pads none,
+       and the unit carries 4,660 hold buffers.
+     - Hold classes and ``make port-timing`` (run 15, every memory-port
+       group above +10 ps of hold at each timing)
+   * - L20
+     - Hold padding in the top would have delayed the memory-port inputs
+       past the 20 ps of feed-through that the slice's 385 ps maximum allows
+       for (L12, ``val_req_ready[0]``).
+     - minor
+     - The top never pads them. The maximum is the top's 365 ps plus the
+       slowest feed-through at SS.
+     - ``make port-timing`` (run 15)
+   * - L21
+     - The slice's sign-off, the top's sign-off with the slice views and
+       flat timing count the memory-port budgets from different reference
+       registers, so a margin at one level did not show the others'.
+     - minor
+     - ``make port-timing`` times every port group at SS, TT and FF in both
+       modes at all three and fails a memory-port group under +5 ps of hold
+       or 0 ps of setup.
+     - ``make port-timing`` and its fault target (run 15)
+   * - L22
+     - The pin placer chose each pin within its group's stretch, so a
+       change of placement could move a hand-off pin.
+     - moderate
+     - The pins of both levels are placed from a table generated from
+       release 1.0's layout, and the built abstracts are compared with
+       release 1.0's pin shapes.
+     - ``make pin-check`` and its fault target (run 15, all 625 and 2,216
+       pins as in release 1.0)
+   * - L23
+     - Hold buffers sized on placement estimates padded the slice's
+       memory-port inputs about 20 ps past the margin at FF, and BUFx2 cells
+       gave about 13 ps of delay each.
+     - minor
+     - The slice repairs hold first on global routes, and hold repair uses
+       the kit's HB delay cells.
+     - Hold classes (run 15)
+   * - L24
+     - The README and run 13 called release 1.0 tagged ``v1.0``, but the
+       repository holds no tag.
+     - minor
+     - Each release is named by its commit in the release table of the run
+       records, and no tag is claimed.
+     - Release table (run 16)
+   * - L25
+     - With ``scan_en`` held at 1, the timer passes no rising clock edge
+       through a clock gate, so the project's own port-group and flat
+       timing leave the registers behind clock gates untimed in shift mode
+       (4,001 endpoints of the slice).
+     - minor
+     - None in the project's own scripts. Sign-off times those registers,
+       and its shift-mode results are the ones quoted.
+     - Listed; not covered by an own check
+   * - L26
+     - Four release 1.0 figures could not all be held in one layout. The
+       slice's supply drop is 0.769% against 0.731%, the top's 1.478%
+       against 1.472%, the unit's earliest clock arrival at SS 287.6 ps
+       against 273 ps, and the slice's placed utilization 55.3% against
+       55.2%.
+     - minor
+     - At least three layouts were tried for each (run 15, trials 5 to 11).
+       The slice's drop follows its register file clock buffer at the north
+       edge, and a smaller buffer there broke the flat skew limit. The
+       unit's insertion follows the slices' clock latency through the trunk.
+       All stay inside their limits (1.2%, 1.8% and 600 ps), and the
+       integration notes give the changes.
+     - Sign-off of run 15 and flat timing (listed)
+   * - L27
+     - The slice's maximum memory-port input delay of 385 ps is 2 ps under
+       the slowest feed-through at SS (365 ps and 21.6 ps), and flat timing
+       reads those inputs up to 19 ps later than the slice's own timing.
+     - minor
+     - None in this release: every memory-port group keeps over 128 ps of
+       setup at all three timings, and a maximum of 400 ps changed the
+       netlist and moved the insertion later (run 15, trial 11).
+     - ``make port-timing`` (run 15), listed
 
 3. Mutant survivors
 ===================

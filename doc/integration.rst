@@ -10,10 +10,11 @@ The sparse-index gather unit (``sgu_top``) is a hard block of
 contains four placed copies of the hardened slice (``sgu_slice``,
 74.304 x 110.16 um) and 22 SRAM macros. Its ports and registers are
 specified in the Berberis-SGU interface specification, and its design in the
-Berberis-SGU specification. This note goes with release 1.0 (commit
-``351bd42``, tag ``v1.0``), in which both levels are signed off at the
-targets of the specification (run 13). Figures below come from run 12,
-which the release repeated exactly, unless another run is named.
+Berberis-SGU specification. This note goes with release 1.1 (commit
+``b395bf5``), in which both levels are signed off at the targets of the
+specification (run 16). Figures below come from run 15, which the release
+repeated, unless another run is named. Section 10 lists what changed from
+release 1.0 (commit ``351bd42``).
 
 2. Clocks
 =========
@@ -28,15 +29,15 @@ row, where one level of an H reaches the four slice clock pins. The strip's
 registers hang on a tree built from a buffer beside the pin. The branches are
 balanced so that the slices' registers and the top's are clocked together.
 The table gives the insertion from the ``clk`` pin to the registers and SRAM
-clock pins of both levels, measured flat with the 5% derates (run 12). The
+clock pins of both levels, measured flat with the 5% derates (run 15). The
 skew is the latest late arrival less the earliest early one.
 
 =======  ==================  ==========
 Corner   Insertion (ps)      Skew (ps)
 =======  ==================  ==========
-SS       273 to 370          96.1
-TT       205 to 278          73.2
-FF       165 to 230          65.1
+SS       288 to 379          91.0
+TT       215 to 285          70.0
+FF       172 to 234          62.0
 =======  ==================  ==========
 
 The spine is balanced to the block as a single sink with a latency of about
@@ -59,6 +60,13 @@ Ports                                 Max (ps)      Min (ps)
 ``apb_*`` (``pclk``)                  4,000         0
 ``scan_*``                            200           0
 ====================================  ============  ============
+
+The slice is signed off alone against budgets of its own, counted from the
+mean clock arrival at its registers and given in the Berberis-SGU interface
+specification, section 8.2. Its memory-port inputs have a maximum of 385 ps
+and a minimum of -32 ps, because the slice pads them for hold and the top's
+feed-through is only a port buffer and a stub (9.5 to 11.6 ps at FF, 16.0
+to 21.6 ps at SS). Its other ports have a minimum of 0 ps.
 
 The lane outputs are timed for a register file write port across the core.
 The resets have bounds of their own: ``rst_n`` and ``presetn`` reach their
@@ -149,8 +157,8 @@ the top grid inside the block. The chip grid joins the block on M9.
 
 The block's static IR drop is shared as 1.2% in the slice and 1.8% in the
 top, 3% per rail below the block's M9 pins at 0.63 V. With ideal supplies
-at those pins the block drops 0.73% in the slice and 1.47% in the top,
-2.20% in all, worst at the supply pins of slices 1 to 3 (run 12). The chip's
+at those pins the block drops 0.77% in the slice and 1.48% in the top,
+2.25% in all, worst at the supply pins of slice 2 (run 15). The chip's
 grid must hold the block's M9 pins at the supply, and its own drop above
 them comes on top of the block's. Each two-port macro
 is taken at 2.5 mW and each single-port macro at 3.5 mW, 57 mW for the 22
@@ -201,3 +209,26 @@ files into ``views/``, where the sign-off compares them with each rebuild.
   macros have typical timing only.
 * The top's Liberty view is pessimistic by up to 7.5 ps on the hold of
   ``desc_valid`` at SS and carries no reset bound (run 11).
+
+10. Changes from release 1.0
+============================
+
+Release 1.1 keeps the RTL, the clock, the outlines and every pin of both
+levels where release 1.0 put them; the LEF views are unchanged. The table
+lists what an integrator sees differently.
+
+=====================================  ======================  ======================
+Figure                                 Release 1.0 (run 12)    Release 1.1 (run 15)
+=====================================  ======================  ======================
+Flat insertion at SS                   273 to 370 ps           288 to 379 ps
+Flat skew at SS, TT, FF                96.1, 73.2, 65.1 ps     91.0, 70.0, 62.0 ps
+Slice memory-port minimum input delay  0 ps                    -32 ps
+Static IR drop, slice and top          0.73%, 1.47%            0.77%, 1.48%
+Power of the block                     222.6 mW                221.8 mW
+Placed cells of the unit (with taps)   99,426 (109,013)        88,723 (98,310)
+=====================================  ======================  ======================
+
+The Liberty views of the top carry the later insertion in their arcs, so a
+chip-level timer that reads them needs no other change. The block's mean
+clock latency at SS, to which the spine is balanced, moves from 319 to
+327 ps.

@@ -356,6 +356,38 @@ These rules hold inside the slice and were checked by the protocol models.
    position's head credit like any other.
 6. A beat that reaches a slice in reset is dropped without a credit.
 
+8.2 Slice port budgets
+----------------------
+
+The slice is signed off alone against the external delays in the table,
+counted from the mean clock arrival at its own registers, in both modes
+unless the table says otherwise. Inputs are driven by a BUFx4 (RVT) and
+outputs see 10 fF.
+
+===================================  ========  ========  =============================================
+Ports                                Max (ps)  Min (ps)  Derivation
+===================================  ========  ========  =============================================
+``idx_``, ``val_`` inputs            385       -32       the top's 365 ps and its feed-through
+``idx_``, ``val_`` outputs           385       0         the top's 365 ps and its feed-through
+``work_`` inputs, ``head_credit``    500       0         a top register and up to 200 um of wire
+``work_ready``                       650       0         read by the dealer in the same cycle
+``head_`` outputs                    680       0         the top's crossbar and lane register
+``cfg_`` inputs (func only)          350       0         static descriptor registers 250 um away
+``rst_n``                            450       0         the top's reset synchronizer and tree
+``stat_`` outputs                    455       0         half the cycle on each side
+``scan_`` ports                      400       0         3,500 ps in shift mode
+===================================  ========  ========  =============================================
+
+The memory-port inputs are padded for hold in the slice alone. The top's
+feed-through is its port buffer and a straight stub, which its layout holds
+as built and never pads. In the top's timing the slice registers are
+clocked after the top's own reference register, so the fastest feed-through
+reaches a slice pin before the slice's reference, by up to 29 ps in the
+layouts of run 15. The minimum of -32 ps keeps 3 ps under that, and the
+maximum is the top's 365 ps plus the slowest feed-through at SS (17 ps),
+rounded up. Release 1.0 had a minimum of 0 ps there, and the top padded the
+same inputs again.
+
 9. Ordering and collisions
 ==========================
 

@@ -110,9 +110,9 @@ Berberis-SGU specification, section 2.4.
 5. Macros as placed
 ===================
 
-The table lists the 22 macros of the unit from the final DEFs of run 12,
-which are those of release 1.0 (run 13), with each slice's macros at their
-place on the die. It is written by ``make macro-table``, which also checks that every macro is
+The table lists the 22 macros of the unit from the final DEFs of run 15,
+which are those of release 1.1 (run 16), with each slice's macros at their
+place on the die. The places are those of release 1.0. It is written by ``make macro-table``, which also checks that every macro is
 of a listed shape and that no withdrawn shape is instanced. The check
 passed, and it fails on a copy of the top in which one row-pointer RAM is
 given the withdrawn 512 x 64 shape (``make macro-table-fault``).

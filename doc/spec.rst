@@ -244,12 +244,15 @@ balances the gated branches against the rest. The trunk and the slice
 branch are held as drawn through the later stages.
 
 The two branches are then evened out. A slice's registers are clocked
-134 to 164 ps after its clock pin at the slow corner, which the slice's
-views give. Delay buffers go in front of the branch whose register arrivals
-are centred earlier, one for each 26 ps, first on the estimated wires of the
-clock-tree stage and again on the extracted wires of the ECO stage (run 12).
-SRAM clock pins at both levels are taken off the tree while it is built and
-hung on a buffer of their own, fed from the nearest ungated leaf.
+between about 140 and 170 ps after its clock pin at the slow corner, which
+the slice's views give for each build. Delay buffers go in front of the
+branch whose register arrivals are centred earlier, one for each 26 ps,
+first on the estimated wires of the clock-tree stage and again on the
+extracted wires of the ECO stage. SRAM clock pins at both levels are taken
+off the tree while it is built and hung on a buffer of their own, fed at
+the top from the net of the nearest ungated leaf and in the slice from the
+net one level above it, where the register files would otherwise be the
+latest pins of the unit (run 15).
 
 The insertion delay at the slow corner is limited to 600 ps and the skew
 over all registers of both levels to 100 ps. Both figures are measured on
@@ -257,15 +260,15 @@ the flat design at all corners, because the sign-off of each level sees only
 the registers of that level. The skew is the latest late arrival less the
 earliest early one, with the 5% derates and without the common-path credit,
 so about 50 ps of it at the slow corner comes from the derates on a shared
-path of some 330 ps. The table gives the built figures (run 12).
+path of some 330 ps. The table gives the built figures (run 15).
 
-=======  ================  ==========  ========================
-Corner   Insertion (ps)    Skew (ps)   Spread without derates
-=======  ================  ==========  ========================
-SS       273 to 370        96.1        326 to 370 ps (44 ps)
-TT       205 to 278        73.2
-FF       165 to 230        65.1
-=======  ================  ==========  ========================
+=======  ================  ==========
+Corner   Insertion (ps)    Skew (ps)
+=======  ================  ==========
+SS       288 to 379        91.0
+TT       215 to 285        70.0
+FF       172 to 234        62.0
+=======  ================  ==========
 
 4.2 Resets
 ----------
@@ -317,10 +320,11 @@ Scan bits            Clock   Level   Chains
 
 The chains are stitched by position after global placement. Once the
 clock tree stands, the flops of each chain are taken leaf by leaf of the
-tree, in the order in which the chain first reaches each leaf, with the
-first and last stage and every synchronizer pair kept in place. A shift
-path between two flops on one leaf needs no hold buffer, while about one in
-three between leaves did (run 12). ``scan_en`` reaches the slices as a
+tree, the latest leaf first, with the first and last stage and every
+synchronizer pair kept in place. A shift path between two flops on one leaf
+needs no hold buffer, and a step to the next leaf is clocked no later at
+its capture than at its launch. The top's shift paths carry 76 hold buffers
+and the slice's 60 (run 15). ``scan_en`` reaches the slices as a
 buffer tree without registers. The chains shift at 100 MHz.
 
 6. Floorplan
@@ -616,14 +620,24 @@ scripts cover the rest:
   (``model-accuracy``, within 10 ps or 5% of the path),
 * the ECO stage on a routed slice with hold made to fail on purpose
   (``eco-fault``) and on the clean slice, which it must leave as routed
-  (``eco-clean``).
+  (``eco-clean``),
+* the worst setup and hold of every port group at the slice's own timing,
+  the top's timing with the slice views and flat timing, at SS, TT and FF in
+  both modes, with every memory-port group held to +5 ps of hold
+  (``port-timing``),
+* the pins of both abstracts against release 1.0's (``pin-check``),
+* the macro table of the rebank note (``macro-table``).
 
 Each of these scripts is required to fail on a damaged input: a copy of the
 placed slice with its east macro column turned (``check-floorplan-fault``),
 a netlist with one scan input rewired (``scan-shift-fault``), an RTL copy
 without the APB state reset (``four-state-fault``), the top's parasitics
 with every capacitance fifty times its value (``flat-timing-fault``) and a
-slice view with every cell delay a fifth longer (``model-accuracy-fault``).
+slice view with every cell delay a fifth longer (``model-accuracy-fault``),
+the top's parasitics fifty times heavier and a slice whose memory-port
+minimum is 100 ps earlier (``port-timing-fault``), a top abstract with its
+clock pin moved by one track (``pin-check-fault``) and a withdrawn macro
+shape (``macro-table-fault``).
 The sign-off configurations plant the first four as their own faults too.
 CI runs the floorplan, scan shift and four-state checks with their faults.
 The flat timing check runs at SS, TT and FF in both modes on the final
@@ -636,7 +650,8 @@ The RTL is frozen from commit ``e4b764c`` on, and no RTL change followed.
 After the freeze the layout scripts were completed for closure, with the
 clock trunk of section 4.1, the scan order by clock leaf of section 5 and
 the ECO stage, which repairs the routed database on extracted parasitics
-before the final stage (run 12). A later change to the RTL of this design is
+before the final stage (run 12). Release 1.1 kept the RTL and recovered the
+top's area at the causes of its repair cells (runs 14 and 15). A later change to the RTL of this design is
 made as an ECO on its routed database, with its own sign-off configuration.
 
 10.1 Outlines at RTL freeze
@@ -647,8 +662,8 @@ The slice core is sized from the netlist after the scan swap. Its cells take
 utilization asks for about 7,720 um2. The macro column of three macros with
 their keep-outs sets a height of 108.0 um (400 rows), which gives a core of
 72.1 x 108.0 um (7,792 um2). With the 2.16 um margin on each side the slice
-outline is 74.304 x 110.16 um (8,185 um2). Placed, the core is at 55.2%, and
-with the clock tree and hold buffers at 57.1%.
+outline is 74.304 x 110.16 um (8,185 um2). Placed, the core is at 55.3%, and
+with the clock tree and hold buffers at 56.9% (run 15).
 
 The top's width is four slices at a pitch of 85.104 um (the slice width and
 one 10.8 um channel), 3 x 85.104 + 74.304 = 329.6 um. Its height is the
@@ -670,24 +685,28 @@ sgu_top    329.616 x 170.64        333.936 x 174.96        58,425
 -----------------
 
 The table gives the placed cells of each level by kind from the final
-databases of run 12. Logic is the synthesized logic apart from flops and
-clock gates, and the repair kinds are the buffers and resized cells that
-each repair step added. Fill is not counted.
+databases of run 15. Logic is the synthesized logic apart from flops and
+clock gates, with the logic that setup repair rebuilt, and the repair kinds
+are the buffers that each repair step added. Fill is not counted.
 
 ==================  =========  =========  ===========
 Kind                sgu_slice  sgu_top    Unit
 ==================  =========  =========  ===========
-Logic               9,050      8,843      45,043
+Logic               9,254      9,464      46,480
 Scan flops          4,712      6,581      25,429
 Clock gates         159        51         687
-Port buffers        612        2,108      4,556
-Slew repair         0          4,863      4,863
-Setup repair        1,188      4,504      9,256
-Hold repair         1,169      3,814      8,490
-Clock buffers       133        570        1,102
+Port buffers        613        2,166      4,618
+Slew repair         338        778        2,130
+Setup repair        501        1,532      3,536
+Hold repair         925        960        4,660
+Clock buffers       145        603        1,183
+Placed cells        16,647     22,135     88,723
 Taps                1,206      4,763      9,587
-Total               18,229     36,097     109,013
+With taps           17,853     26,898     98,310
 ==================  =========  =========  ===========
 
-The unit column counts the slice four times. The unit holds 109,013 placed
-cells against the 100,000 of the plan.
+The unit column counts the slice four times. Placed cells are counted as the
+sign-off counts them, without taps and fill; this is the figure that the
+plan's 100,000 placed cells is compared with, and the unit holds 88,723.
+With taps it holds 98,310. Release 1.0 held 99,426 and 109,013, with 31,334
+and 36,097 in the top (run 12); run 14 gives the causes of the difference.

@@ -156,7 +156,7 @@ drop map, drawn by ``scripts/ir_map.py`` from the node voltages of this
 run's sign-off (blue 0 mV to red 10.3 mV, each slice and macro a square at
 its supply node).
 
-.. image:: ../doc/images/sgu_top_ir_VDD.png
+.. image:: ../doc/images/sgu_top_ir_VDD_r12.png
 
 Before and after
 ----------------

@@ -43,4 +43,5 @@ fault target failed as required.
 What was not run: no crosstalk analysis, and no timing of the SRAM macros
 beyond their typical-only views, so the figures that rest on them are
 estimates. The release's antenna check is not applicable at both levels,
-because the kit has no antenna rules. The commit is tagged ``v1.0``.
+because the kit has no antenna rules. The release is named by its commit in
+the release table of the run records; the repository holds no tag.

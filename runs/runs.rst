@@ -37,7 +37,11 @@ Run    Level        Stage          WNS (ps)   TNS (ps)  Hold    Overflow    DRC 
 11     both         view accuracy  n/a        n/a       n/a     n/a         n/a  100 rows within limits, 4 listed
 12     sgu_slice    sign-off       +26.2      0         +5.1    0           0    SIGNOFF PASS, 57.1%, 8,185 um2
 12     sgu_top      sign-off       +43.3      0         +5.0    0           0    SIGNOFF PASS, trunk and ECO stage
-13     both         release        +26.2      0         +5.0    0           0    clean checkout, both PASS, v1.0
+13     both         release        +26.2      0         +5.0    0           0    clean checkout, both PASS, 1.0
+14     sgu_top      repair causes  n/a        n/a       n/a     n/a         n/a  15,339 added cells by class
+15     sgu_slice    sign-off       +35.6      0         +7.6    0           0    SIGNOFF PASS, 56.9%, 2,996 um2
+15     sgu_top      sign-off       +51.7      0         +8.2    0           0    SIGNOFF PASS, 22,135 cells
+16     both         release        +35.6      0         +7.6    0           0    clean checkout, both PASS, 1.1
 =====  ===========  =============  =========  ========  ======  ==========  ===  ==================================
 
 Runs 03 and 04 are trials that were not kept. Their records give the
@@ -50,4 +54,24 @@ Its row gives the worse level's figure, the slice's setup and the top's hold.
 Run 11 compares the Liberty views with flat timing on the build of run 12,
 which drew the clock trunk and added the ECO stage. Run 13 is release 1.0,
 built from a clean checkout with make signoff and judged with the release
-bars; its row gives the slice's setup and the top's hold.
+bars; its row gives the slice's setup and the top's hold. Run 14 classified
+release 1.0's repair cells by the nets that they serve, run 15 removed their
+causes and moved the memory ports' hold padding into the slice alone, and
+run 16 is release 1.1, built and judged as run 13 was; its row gives the
+slice's setup and hold.
+
+2. Releases
+===========
+
+Each release is named by its commit. The release commit holds the layout,
+the committed views and the recorded sign-off figures, and a later commit
+records the release run and brings the documents to it. The repository
+holds no tags. The table gives the releases.
+
+=======  ===============  ===============  ===  ==================================================
+Release  Release commit   Record commit    Run  What changed
+=======  ===============  ===============  ===  ==================================================
+1.0      ``351bd42``      ``d948d13``      13   first signed-off release of both levels
+1.1      ``b395bf5``      the next commit  16   top area, one hold budget at the memory ports,
+                                                pins held from release 1.0
+=======  ===============  ===============  ===  ==================================================

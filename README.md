@@ -9,9 +9,9 @@ at 1.1 GHz (909 ps at SS, 0.63 V, 100 C) as four hardened gather slices
 SRAM shapes are rebanked onto listed ones (see the rebank note in
 `doc/rebank.rst`).
 
-![sgu_top routed with its four slices (run 12)](doc/images/sgu_top_routed.png)
+![sgu_top routed with its four slices (run 15)](doc/images/sgu_top_routed.png)
 
-The picture is the routed top of run 12, drawn by `make pictures`
+The picture is the routed top of run 15, drawn by `make pictures`
 (`scripts/readme_picture.tcl`) from the final DEF with the slice abstract,
 with the supply grid, fill and signal wires hidden. It shows the two
 row-pointer RAMs in the north-west, the top's cells and clock tree in the
@@ -19,51 +19,64 @@ north strip, the four slices along the south edge with the channels between
 them, and the clock trunk from the corner down the west edge and along the top
 of the slice row. The routed slice is in `doc/images/sgu_slice_routed.png`.
 
-**Status: signed off, release 1.0.** Release 1.0 is commit `351bd42`,
-tagged `v1.0`. From a clean checkout of it, `make signoff` gave SIGNOFF PASS
-at both levels and the project's own checks passed, and `signoff run
---release` passed at both levels (run 13). The release rebuilt the layout of
-run 12 byte for byte, so the figures below stand for it. The RTL is frozen
-at commit `e4b764c`.
+**Status: signed off, release 1.1.** Release 1.1 is commit `b395bf5`. From a
+clean checkout of it, `make signoff` gave SIGNOFF PASS at both levels and the
+project's own checks passed, and `signoff run --release` passed at both
+levels (run 16). Release 1.1 recovers the top's area at the causes of its
+repair cells and pads each memory-port input for hold in the slice alone,
+with the same RTL, clock, outlines and pins as release 1.0 (commit
+`351bd42`). Releases are named by commit in the release table of
+`runs/runs.rst`; the repository holds no tags. The RTL is frozen at commit
+`e4b764c`.
 
 ## Targets
 
-The figures come from run 12 in `runs/`, a build of commit `bb7daa6`, which
-the release run 13 repeated exactly, unless another run is named. Timing
-figures are the sign-off's, with extracted parasitics and 5% OCV. Setup is at
-the slow corner and hold at the fast one.
+The figures come from run 15 in `runs/`, a build of commit `554e57e`, which
+the release run 16 repeated, unless another run is named. Timing figures are
+the sign-off's, with extracted parasitics and 5% OCV. Setup is at the slow
+corner and hold at the fast one. Placed cells are counted as the sign-off
+counts them, without taps and fill, with the count with taps beside it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 909 ps | setup +26.2 ps slice, +43.3 ps top, +16.7 ps flat | run 12 |
-| Hold, every corner | 0 ps | +5.1 ps slice, +5.0 ps top, +5.7 ps flat (FF) | run 12 |
-| APB clock, scan shift | 10 ns | shift setup +363 ps at the top, +6.3 ns at the slice, hold as above | run 12 |
+| Core clock, slow corner | 909 ps | setup +35.6 ps slice, +51.7 ps top, +37.7 ps flat | run 15 |
+| Hold, every corner | 0 ps (release 1.1: +5 ps) | +7.6 ps slice, +8.2 ps top, +7.7 ps flat (FF) | run 15 |
+| APB clock, scan shift | 10 ns | shift setup +328 ps at the top, +6.26 ns at the slice, hold as above | run 15 |
 | Setup / hold uncertainty | 30 / 8 ps | in the constraints of both modes | sdc check passes |
-| Port budgets (descriptor, lanes, memory, APB) | 410, 455, 365 ps, 4 ns | met from the mean clock arrival | run 12 (slack, clocks) |
-| Insertion delay / skew, flat | 600 ps / 100 ps | 370 ps / 96.1 ps at SS, 230 / 65.1 ps at FF | run 12, flat check |
+| Port budgets (descriptor, lanes, memory, APB) | 410, 455, 365 ps, 4 ns | met from the mean clock arrival; memory ports above +10 ps of hold at all three timings | run 15, port-timing |
+| Insertion delay / skew, flat | 600 ps / 100 ps | 379 ps / 91.0 ps at SS, 234 / 62.0 ps at FF | run 15, flat check |
 | Sustained rate, line-aligned sequential | 7.95 elements a cycle | 8.0 | bench run workload |
 | Slot read to lane output | 6 cycles | 5 | bench run workload |
-| Cells (planned about 100,000 placed) | slice 28,000, top 32,000 (ceilings) | slice 13,893, top 16,295 at synthesis; 109,013 placed in all | run 12 |
-| SLVT share | 32% | slice 7.5%, top 10.9% of final cells | run 12, floorplan check |
-| Slice utilization | 54% | 55.2% placed, 57.1% routed (core 72.1 x 108.0 um) | run 12 |
-| Outline / channels | 8,200 and 58,500 um2 / 12 um | 74.3 x 110.2 um (8,185 um2), 333.9 x 175.0 um (58,425 um2, 1.91:1) / 10.8 um | run 12 |
-| Routing layers | slice M1-M6, top M1-M7, power M8-M9 | as limited; 0 router violations, DRC passes | run 12 |
-| Static IR drop | 1.2% slice + 1.8% top, 3% a rail | 0.73% slice, 1.47% top, 2.20% in all | run 12 |
+| Cells (planned about 100,000 placed) | slice 28,000, top 32,000 (ceilings) | slice 13,893, top 16,295 at synthesis; placed 16,647 slice, 22,135 top, 88,723 in all (98,310 with taps) | run 15 |
+| Top area (release 1.1) | 25,000 placed cells, under 4,709 um2 | 22,135 cells, 3,952 um2 | run 15 |
+| Hold buffers of the unit (release 1.1) | 6,300 | 4,660, the memory ports padded in the slice only | run 15 |
+| SLVT share | 32% | slice 17.1%, top 12.3% of final cells | run 15, floorplan check |
+| Slice utilization | 54% | 55.3% placed, 56.9% routed (core 72.1 x 108.0 um) | run 15 |
+| Outline / channels | 8,200 and 58,500 um2 / 12 um | 74.3 x 110.2 um (8,185 um2), 333.9 x 175.0 um (58,425 um2, 1.91:1) / 10.8 um | run 15 |
+| Pins | as release 1.0 | all 625 slice and 2,216 top pins | pin-check |
+| Routing layers | slice M1-M6, top M1-M7, power M8-M9 | as limited; 0 router violations, DRC passes | run 15 |
+| Static IR drop | 1.2% slice + 1.8% top, 3% a rail | 0.77% slice, 1.48% top, 2.25% in all | run 15 |
 | Macros, no withdrawn shape | 22 | 4 x 5 fakeregfile_128x64 + 2 fakeram_256x64 | macro table check |
-| Coverage / mutants | 90% / 26 of 30, 14 of 20 | lines 98.5-99.5%, branches 97.9-99.3% / 28 of 30, 18 of 20 at both levels | run 12 |
-| Equivalence, LVS | proved / clean | proved, traced clean at both levels | run 12 |
+| Coverage / mutants | 90% / 26 of 30, 14 of 20 | lines 98.5-99.5%, branches 97.9-99.3% / 28 of 30, 18 of 20 at both levels | run 15 |
+| Equivalence, LVS | proved / clean | proved, traced clean at both levels | run 15 |
 
 ## Open items
 
 These stay open, each with its reason in the design review or the run record.
 
-- The flat skew of 96.1 ps at SS misses the aim of 70 ps set for this
-  closure, though it meets the 100 ps limit. The 5% derates on 330 to 370 ps
-  of shared insertion open about 50 ps by themselves (run 12, review L10).
-- Hold at FF is +5.0 ps at the top and +5.1 ps in the slice, just above the
-  5 ps margin that the flow repairs to. The memory-port inputs of the slices
-  carry 2,242 hold buffers since the slices are clocked with the top, against
-  the locked 0 ps minimum port budget (review L13).
+- Four release 1.0 figures were not all held in one layout, after the trials
+  of run 15 (review L26): the slice's drop is 0.77% against 0.73%, the
+  top's 1.48% against 1.47%, the flat insertion at SS starts at 288 ps
+  against 273 ps, and the slice's placed utilization is 55.3% against 55.2%.
+  All stay inside their limits, and the integration notes give the changes.
+- The slice's maximum memory-port input delay stays 385 ps, 2 ps under the
+  slowest feed-through measured at SS, and flat timing reads those inputs up
+  to 19 ps later than the slice's own timing; every memory-port group keeps
+  over 128 ps of setup (run 15).
+- The router's noise cures are off and no crosstalk analysis was run; the
+  sign-off has no noise check (review L18).
+- The project's own port-group and flat timing leave registers behind clock
+  gates untimed in shift mode; the sign-off times them (review L25).
 - The top's Liberty view carries no bound for the two resets, which a Liberty
   arc cannot express; the integration notes ask the chip's timer to keep it
   (run 11).
@@ -90,8 +103,10 @@ hand-off views of both levels in `build/handoff` with `manifest.txt`, and
 `make commit-views` copies the small ones into `views/`. Other targets:
 `make synth-slice synth-top place-slice place-top route-slice route-top
 eco-slice eco-top final-slice final-top equiv-slice equiv-top flat-timing
-scan-shift four-state model-accuracy macro-table eco-fault pictures model
-clean`. `make model` runs the Murphi models (outside CI; it needs Debian's
+port-timing pin-check repair-causes scan-shift four-state model-accuracy
+macro-table eco-fault pictures model clean`. `make repair-causes` tables the
+top's added cells by the nets that they serve and draws them on the
+floorplan. `make model` runs the Murphi models (outside CI; it needs Debian's
 `rumur`).
 
 The project needs the installed `signoff` command, which is its sign-off: only
