@@ -12,6 +12,15 @@ BUILD   := build
 THREADS := 4
 LEVELS  := sgu_slice sgu_top
 
+# The core period in ps is the speed grade's one parameter. Synthesis and
+# layout read the constraints at FLOW_PERIOD, which every stage's stamp
+# holds. Checks and sign-off read them at GRADE, the grade being judged, so
+# that one layout is timed at either grade without being rebuilt.
+FLOW_PERIOD := 909
+GRADE       := $(FLOW_PERIOD)
+GRADES      := 909 833
+export CORE_PERIOD = $(GRADE)
+
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -63,6 +72,7 @@ include flow/views.mk
 include scripts/accuracy.mk
 include scripts/causes.mk
 include scripts/ports.mk
+include scripts/classes.mk
 
 # ---- Content stamps ---------------------------------------------------------
 # A stage reruns when the content of its inputs changes, not their dates. Its
@@ -81,8 +91,9 @@ FORCE:
 # ---- Synthesis --------------------------------------------------------------
 define synthesis_rules
 $(BUILD)/$(1)/1_synth/inputs.sha: $(RTL_$(1)) $(SDC_$(1)) $(SYNTH_TOOL_FILES) FORCE
-	$$(call update_stamp,$(MACROS_$(1)) $(BLACKBOXES_$(1)) $(SYNTH_EFFORT))
+	$$(call update_stamp,$(MACROS_$(1)) $(BLACKBOXES_$(1)) $(SYNTH_EFFORT) $(FLOW_PERIOD))
 
+$(NETLIST_$(1)): export CORE_PERIOD = $(FLOW_PERIOD)
 $(NETLIST_$(1)): $(BUILD)/$(1)/1_synth/inputs.sha
 	$$(call synthesize,$(1))
 	@cp $(SDC_$(1)) $$(@D)/$(1).sdc
@@ -120,13 +131,15 @@ equiv-top:   $(BUILD)/sgu_top/equiv/proved
 # ---- Views and sign-off -----------------------------------------------------
 views: views-slice
 
-# Both levels to GDS, the sign-off of each and the project's own checks. A
-# failure of one is reported and the rest still run.
+# Both levels to GDS, the sign-off of each level at each grade and the
+# project's own checks. The timing checks run at each grade on the same
+# layout. A failure of one is reported and the rest still run.
 OWN_CHECKS := check-floorplan-slice check-floorplan-top check-floorplan-fault \
-              scan-shift four-state four-state-netlist four-state-fault flat-timing \
+              scan-shift four-state four-state-netlist four-state-fault \
               flat-timing-fault eco-clean eco-fault model-accuracy model-accuracy-fault \
-              macro-table macro-table-fault pin-check pin-check-fault port-timing \
-              port-timing-fault
+              macro-table macro-table-fault pin-check pin-check-fault \
+              port-timing-fault grade-designs grade-designs-fault
+GRADE_CHECKS := flat-timing port-timing
 
 # The checks are called through another name for make, so that make -n lists
 # the recipe and runs none of it.
@@ -134,9 +147,33 @@ own_check_make = $(MAKE)
 
 signoff: final-slice views-slice final-top views
 	@status=0; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml || status=1; done; \
+	for grade in $(GRADES); do for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -D grade=$$grade || status=1; \
+	done; done; \
 	for check in $(OWN_CHECKS); do $(own_check_make) --no-print-directory $$check || status=1; done; \
+	for grade in $(GRADES); do for check in $(GRADE_CHECKS); do \
+	  $(own_check_make) --no-print-directory $$check GRADE=$$grade || status=1; \
+	done; done; \
 	exit $$status
+
+# The 833 ps design files are generated from the 909 ps ones, and must equal
+# what the generator writes.
+# The check must fail on a copy whose slice file keeps the 909 ps target.
+GRADE_FAULT := $(BUILD)/grade_fault
+
+.PHONY: grade-designs grade-designs-fault
+grade-designs:
+	python3 scripts/grade_designs.py --check
+
+grade-designs-fault:
+	@rm -rf $(GRADE_FAULT) && mkdir -p $(GRADE_FAULT)/designs $(GRADE_FAULT)/scripts
+	@cp design.json $(GRADE_FAULT)/ && cp designs/*.json $(GRADE_FAULT)/designs/ \
+	  && cp scripts/grade_designs.py $(GRADE_FAULT)/scripts/
+	sed -i 's/"target_ns": 0.833/"target_ns": 0.909/' $(GRADE_FAULT)/designs/sgu_slice_833.json
+	@if (cd $(GRADE_FAULT) && python3 scripts/grade_designs.py --check) > $(GRADE_FAULT)/check.log 2>&1; then \
+	  echo "the design file check passed a wrong target"; exit 1; fi
+	grep -q "FAIL designs/sgu_slice_833.json differs" $(GRADE_FAULT)/check.log
+	@echo "the design file check rejects a wrong target"
 
 # ---- Continuous integration -------------------------------------------------
 ci:

@@ -4,6 +4,21 @@
 # =============================================================================
 # Times in ps, loads in fF.
 
+# ---- Grade ------------------------------------------------------------------
+# The core period in ps is the one parameter of the speed grade: 909 for
+# 1.1 GHz, the requirements' grade, and 833 for 1.2 GHz. The build and the
+# sign-off give it as CORE_PERIOD; a hand-off view of one grade sets
+# core_period before this point. Anything else stops the reading.
+if {![info exists ::core_period]} {
+    if {![info exists ::env(CORE_PERIOD)]} {
+        error "CORE_PERIOD is not set: the core period in ps, 909 or 833"
+    }
+    set ::core_period $::env(CORE_PERIOD)
+}
+if {$::core_period ni {909 833}} {
+    error "no constraints for a core period of $::core_period ps"
+}
+
 # ---- Clock ------------------------------------------------------------------
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
@@ -34,6 +49,43 @@ set_load 10 [all_outputs]
 # The functional budgets are those of the functional mode, since they follow
 # the wiring and not the period. The scan ports get the top's 3 ns plus 500 ps
 # for the wire across the top to the slice pins.
+# ---- Budgets of each grade ----------------------------------------------------
+# The 909 ps budgets are those of release 1.1. The 833 ps budgets are derived
+# again from the release 1.1 layout (the classes run at 833 ps): for each
+# group, the top's need is its budget plus the slice's slack less the flat
+# slack at 909 ps, which is the time that the top's registers and wires take
+# outside the slice; the budget is that need plus half the flat slack left
+# at 833 ps, rounded up to 5 ps. Where the flat path misses at 833 ps, the
+# budget is the top's need and the slice closes the miss. The memory ports
+# keep the top's 365 ps plus 20 ps, and the scan ports the top's 200 ps plus
+# the wire, in ps at both grades.
+#
+#   Group          909 ps  Top's need  Flat slack at 833  833 ps
+#   work_ inputs   500     272         +287               415
+#   work_ready     650     614         +65                645
+#   head_ outputs  680     665         +16                670
+#   head_credit    500     315         +329               480
+#   cfg_           350     309         -2                 310
+#   rst_n          450     443         -24                445
+#   stat_          455     393         +141               465
+if {$::core_period == 909} {
+    set work_in_budget     500
+    set work_ready_budget  650
+    set head_out_budget    680
+    set head_credit_budget 500
+    set config_budget      350
+    set reset_budget       450
+    set status_budget      455
+} else {
+    set work_in_budget     415
+    set work_ready_budget  645
+    set head_out_budget    670
+    set head_credit_budget 480
+    set config_budget      310
+    set reset_budget       445
+    set status_budget      465
+}
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -62,25 +114,25 @@ set_output_delay {*}$outside -max 385 $value_outputs
 set_output_delay {*}$outside -min 0   $value_outputs
 
 # ---- Work groups from the dealer --------------------------------------------
-set_input_delay  {*}$outside -max 500 $work_inputs
+set_input_delay  {*}$outside -max $work_in_budget $work_inputs
 set_input_delay  {*}$outside -min 0   $work_inputs
-set_output_delay {*}$outside -max 650 [get_ports work_ready]
+set_output_delay {*}$outside -max $work_ready_budget [get_ports work_ready]
 set_output_delay {*}$outside -min 0   [get_ports work_ready]
 
 # ---- Slots to the slice head ------------------------------------------------
-set_output_delay {*}$outside -max 680 $head_outputs
+set_output_delay {*}$outside -max $head_out_budget $head_outputs
 set_output_delay {*}$outside -min 0   $head_outputs
-set_input_delay  {*}$outside -max 500 [get_ports head_credit*]
+set_input_delay  {*}$outside -max $head_credit_budget [get_ports head_credit*]
 set_input_delay  {*}$outside -min 0   [get_ports head_credit*]
 
 # ---- Descriptor fields ------------------------------------------------------
-set_input_delay  {*}$outside -max 350 $config_inputs
+set_input_delay  {*}$outside -max $config_budget $config_inputs
 set_input_delay  {*}$outside -min 0   $config_inputs
 
 # ---- Reset and status -------------------------------------------------------
-set_input_delay  {*}$outside -max 450 [get_ports rst_n]
+set_input_delay  {*}$outside -max $reset_budget [get_ports rst_n]
 set_input_delay  {*}$outside -min 0   [get_ports rst_n]
-set_output_delay {*}$outside -max 455 $status_outputs
+set_output_delay {*}$outside -max $status_budget $status_outputs
 set_output_delay {*}$outside -min 0   $status_outputs
 
 # ---- Scan -------------------------------------------------------------------

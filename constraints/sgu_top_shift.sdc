@@ -4,6 +4,21 @@
 # =============================================================================
 # Times in ps, loads in fF.
 
+# ---- Grade ------------------------------------------------------------------
+# The core period in ps is the one parameter of the speed grade: 909 for
+# 1.1 GHz, the requirements' grade, and 833 for 1.2 GHz. The build and the
+# sign-off give it as CORE_PERIOD; a hand-off view of one grade sets
+# core_period before this point. Anything else stops the reading.
+if {![info exists ::core_period]} {
+    if {![info exists ::env(CORE_PERIOD)]} {
+        error "CORE_PERIOD is not set: the core period in ps, 909 or 833"
+    }
+    set ::core_period $::env(CORE_PERIOD)
+}
+if {$::core_period ni {909 833}} {
+    error "no constraints for a core period of $::core_period ps"
+}
+
 # ---- Clocks -----------------------------------------------------------------
 create_clock -name clk  -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
@@ -37,9 +52,9 @@ set_load 10 [all_outputs]
 # clk and pclk are asynchronous, and every crossing ends in a two-flop
 # synchronizer or is held still by a synchronized handshake. A path from clk to
 # pclk is bounded to one core cycle, which keeps the bits of a word together.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
 # The same bound holds from pclk to clk.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # The clocks have no phase relation, so a hold check from clk to pclk means nothing.
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 # Likewise from pclk to clk.

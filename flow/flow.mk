@@ -59,7 +59,7 @@ VIEWS_sgu_top   := $(SLICE_VIEW_LEF) $(SLICE_VIEWS)/sgu_slice_clock_SS.txt \
 
 checkpoint = $(BUILD)/$(1)/$(2)/$(1).odb
 stage_env  = DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(NETLIST_$(1)) \
-             SDC_FILE=$(SDC_$(1)) VIEWS_DIR=$(SLICE_VIEWS) THREADS=$(PNR_THREADS) CORNER=$(CORNER)
+             SDC_FILE=$(SDC_$(1)) CORE_PERIOD=$(FLOW_PERIOD) VIEWS_DIR=$(SLICE_VIEWS) THREADS=$(PNR_THREADS) CORNER=$(CORNER)
 
 # ---- Stage rules -------------------------------------------------------------
 
@@ -71,7 +71,7 @@ stage_input = $(if $(previous_$(2)),$(call checkpoint,$(1),$(previous_$(2))),$(N
 define layout_stage
 $(BUILD)/$(1)/$(2)/inputs.sha: $(call stage_input,$(1),$(2)) flow/$(script_$(2)).tcl \
     $(more_inputs_$(2)) flow/common.tcl flow/$(1).tcl $(SDC_$(1)) $(VIEWS_$(1)) $(PNR_TOOL_FILES) FORCE
-	$$(call update_stamp,$(1) $(2) $(CORNER) $(corners_$(2)))
+	$$(call update_stamp,$(1) $(2) $(CORNER) $(corners_$(2)) $(FLOW_PERIOD))
 
 $(call checkpoint,$(1),$(2)): $(BUILD)/$(1)/$(2)/inputs.sha
 	@rm -f $$@
@@ -89,7 +89,7 @@ $(foreach level,sgu_slice sgu_top,$(foreach stage,$(LAYOUT_STAGES),\
 # come from the final slice, so that the top sees its routed clock tree.
 $(SLICE_VIEWS)/inputs_%.sha: $(call checkpoint,sgu_slice,$(FINAL_STAGE)) flow/abstract.tcl \
     flow/common.tcl flow/sgu_slice.tcl $(SDC_sgu_slice) FORCE
-	$(call update_stamp,$*)
+	$(call update_stamp,$* $(FLOW_PERIOD))
 
 .PRECIOUS: $(SLICE_VIEWS)/inputs_%.sha
 
@@ -204,7 +204,7 @@ $(eval $(call readme_picture_rule,sgu_slice,600))
 pictures: $(PICTURES)/sgu_top_routed.png $(PICTURES)/sgu_slice_routed.png
 
 # The top's IR drop map at VDD, from the node voltages of its last sign-off.
-$(PICTURES)/sgu_top_ir_VDD.png: $(BUILD)/signoff/sgu_top/ir/VDD.voltage.csv scripts/ir_map.py
+$(PICTURES)/sgu_top_ir_VDD.png: $(BUILD)/signoff/sgu_top-$(GRADE)/ir/VDD.voltage.csv scripts/ir_map.py
 	@mkdir -p $(@D)
 	python3 scripts/ir_map.py $< $@ 700 | tee $(@:.png=.log)
 

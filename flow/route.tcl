@@ -39,6 +39,38 @@ check_antennas -report_file $route_dir/antenna.rpt
 
 set violations_file $route_dir/violations.rpt
 detailed_route -output_drc $violations_file -verbose 1
+
+# The nets named in the violations, from the router's report
+proc violating_nets {report} {
+  set nets {}
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach {- name} [regexp -all -inline {net:(\S+)} [read $file]] {
+      lappend nets $name
+    }
+    close $file
+  }
+  lsort -unique $nets
+}
+
+# A few violations that the router's own rounds leave are mended by routing
+# their nets again from their guides: their wires are destroyed and the
+# router runs once more. Each round is logged; whatever is left stops the
+# stage below.
+for {set round 1} {$round <= 2} {incr round} {
+  set nets [violating_nets $violations_file]
+  if {![llength $nets]} {
+    break
+  }
+  puts "detailed route: round $round reroutes [llength $nets] nets: [join $nets { }]"
+  foreach name $nets {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $violations_file -verbose 1
+}
 check_antennas -report_file $route_dir/antenna.rpt
 
 # ---- Checks ------------------------------------------------------------------

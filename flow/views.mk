@@ -24,7 +24,7 @@ $(foreach level,$(LEVELS),$(foreach kind,def v spef,\
 # session also loads the slice views of its corner.
 $(TOP_VIEWS)/inputs_%.sha: $(call checkpoint,sgu_top,$(FINAL_STAGE)) flow/abstract.tcl \
     flow/common.tcl flow/sgu_top.tcl $(SDC_sgu_top) $(VIEWS_sgu_top) FORCE
-	$(call update_stamp,$* $(FINAL_STAGE))
+	$(call update_stamp,$* $(FINAL_STAGE) $(FLOW_PERIOD))
 
 .PRECIOUS: $(TOP_VIEWS)/inputs_%.sha
 
@@ -75,7 +75,7 @@ handoff_entries = \
   $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib:liberty:$(corner)) \
   $(1).v:netlist:- \
   $(1).spef:spef:$(subst $(space),$(comma),$(VIEW_CORNERS)) \
-  $(foreach mode,$(VIEW_MODES),$(1)_$(mode).sdc:sdc:$(mode))
+  $(foreach grade,$(GRADES),$(foreach mode,$(VIEW_MODES),$(1)_$(mode)_$(grade).sdc:sdc:$(mode)@$(grade)))
 
 HANDOFF_ENTRIES := $(foreach level,$(LEVELS),$(addprefix $(level)/,$(call handoff_entries,$(level))))
 HANDOFF_FILES   := $(foreach entry,$(HANDOFF_ENTRIES),$(HANDOFF)/$(firstword $(subst :, ,$(entry))))
@@ -101,8 +101,6 @@ $(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/views/$(1).lef
 $(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views/$(1)_%.lib
 	$$(call copy_with_note,/*,*/)
 
-$(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc
-	$$(call copy_with_note,#)
 
 $(HANDOFF)/$(1)/$(1).v: $(call final_stage_file,$(1),v)
 	@mkdir -p $$(@D)
@@ -114,6 +112,18 @@ $(HANDOFF)/$(1)/$(1).spef: $(call final_stage_file,$(1),spef)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# The constraints of each grade: the project's file of the mode, with the
+# grade's core period set ahead of it.
+define handoff_sdc_rule
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(1)_$(2).sdc
+	@mkdir -p $$(@D)
+	@{ echo '# $(generated_note)'; echo '# Grade: core period $(3) ps.'; \
+	   echo 'set ::core_period $(3)'; cat $$<; } > $$@
+endef
+
+$(foreach level,$(LEVELS),$(foreach mode,$(VIEW_MODES),$(foreach grade,$(GRADES),\
+  $(eval $(call handoff_sdc_rule,$(level),$(mode),$(grade))))))
 
 # ---- Manifest ----------------------------------------------------------------
 
@@ -139,8 +149,9 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) FORCE
 	  echo "The Liberty views were written one corner a session from the functional"; \
 	  echo "constraints without set_driving_cell. The top's were written with the slice"; \
 	  echo "views of the same corner."; \
-	  echo "The SDC files are the project's constraints of each mode, as sign-off reads"; \
-	  echo "them. They source /opt/signoff/sdc.tcl, which sets the port budgets from the"; \
+	  echo "The SDC files are the project's constraints of each mode and grade, as"; \
+	  echo "sign-off reads them, each with its core period (909 or 833 ps) set first."; \
+	  echo "They source /opt/signoff/sdc.tcl, which sets the port budgets from the"; \
 	  echo "mean clock arrival, so that file must be present where they are read."; \
 	  echo "The netlist leaves out taps and fill. The register file and RAM macros have"; \
 	  echo "no layout and are empty cells in the GDS."; \

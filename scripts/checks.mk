@@ -52,15 +52,17 @@ flat_timing = CORNER=$(1) MODE=$(2) SLICE_NETLIST=$(FINAL_sgu_slice).v TOP_NETLI
 
 FLAT_CORNERS := SS TT FF
 FLAT_MODES   := func shift
+FLAT_DIR     := $(BUILD)/flat/$(GRADE)
 
 flat-timing: $(FINAL_sgu_slice).odb $(FINAL_sgu_top).odb
-	@mkdir -p $(BUILD)/flat
+	@mkdir -p $(FLAT_DIR)
 	@for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
-	  $(call flat_timing,$$corner,$$mode) > $(BUILD)/flat/$${mode}_$${corner}.log 2>&1 & \
+	  $(call flat_timing,$$corner,$$mode) > $(FLAT_DIR)/$${mode}_$${corner}.log 2>&1 & \
 	done; done; wait
+	@echo "flat timing at $(GRADE) ps"
 	@status=0; for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
-	  grep -E '^(flat|clk insertion|FAIL|FLAT)' $(BUILD)/flat/$${mode}_$${corner}.log; \
-	  tail -n 1 $(BUILD)/flat/$${mode}_$${corner}.log | grep -q '^FLAT TIMING PASSED' || status=1; \
+	  grep -E '^(flat|clk insertion|FAIL|FLAT)' $(FLAT_DIR)/$${mode}_$${corner}.log; \
+	  tail -n 1 $(FLAT_DIR)/$${mode}_$${corner}.log | grep -q '^FLAT TIMING PASSED' || status=1; \
 	done; done; exit $$status
 
 # The check must fail on parasitics that are far too heavy, so a copy of the
@@ -89,7 +91,7 @@ flat-timing-fault: $(FAULT_SPEF) $(FINAL_sgu_slice).odb
 # The ECO stage must find and repair a hold violation made on purpose in a
 # copy of the routed slice, and must leave the clean slice as it was routed.
 ECO_FAULT := $(BUILD)/eco-fault/sgu_slice
-eco_stage = DESIGN=sgu_slice BUILD_DIR=$(1) NETLIST=$(NETLIST_sgu_slice) SDC_FILE=$(SDC_sgu_slice) \
+eco_stage = DESIGN=sgu_slice BUILD_DIR=$(1) NETLIST=$(NETLIST_sgu_slice) SDC_FILE=$(SDC_sgu_slice) CORE_PERIOD=$(FLOW_PERIOD) \
             VIEWS_DIR=$(SLICE_VIEWS) THREADS=$(PNR_THREADS) CORNER=SS CORNERS="SS FF"
 
 .PHONY: eco-fault eco-clean

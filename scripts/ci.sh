@@ -50,13 +50,22 @@ signoff_run() {
 # ---- Function checks, beside the flow ---------------------------------------
 # Each level's lock, design, bench, mutant and coverage checks run in the
 # background with four cores each while the slice is built.
+# The 1.2 GHz grade runs the design and bench checks of its own design files,
+# whose clock is 833 ps, with two cores each.
 function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}
+grade_checks=${CI_GRADE_CHECKS:-design,bench}
 declare -A function_pid
 for level in sgu_slice sgu_top; do
     signoff_run "${logs}/${level}_function.log" "signoff/${level}.toml" \
         --only "${function_checks}" -j 4 --out "${logs}/signoff_${level}_function" &
     function_pid[${level}]=$!
+    signoff_run "${logs}/${level}_833_function.log" "signoff/${level}.toml" -D grade=833 \
+        --only "${grade_checks}" -j 2 --out "${logs}/signoff_${level}_833_function" &
+    function_pid[${level}_833]=$!
 done
+
+# ---- Design files of the grades ---------------------------------------------
+step "833 ps design files" make grade-designs
 
 # ---- Flow of the slice through placement ------------------------------------
 step "slice synthesis" make synth-slice
@@ -69,14 +78,16 @@ step "scan shift rejects a broken chain" make scan-shift-fault SCAN_STAGE=7_deta
 step "four-state run" make four-state
 step "four-state run rejects a lost reset" make four-state-fault
 
-# ---- Early sign-off of every level ------------------------------------------
-step "slice early sign-off" signoff_run "${logs}/sgu_slice_early.log" \
-    signoff/sgu_slice.toml --early "$(make -s print-slice-placed-def)" \
-    --out "${logs}/signoff_sgu_slice_early"
+# ---- Early sign-off of every level at each grade ----------------------------
 step "top synthesis" make synth-top
-step "top early sign-off" signoff_run "${logs}/sgu_top_early.log" \
-    signoff/sgu_top.toml --early "$(make -s print-top-early-netlist)" \
-    --out "${logs}/signoff_sgu_top_early"
+for grade in 909 833; do
+    step "slice early sign-off at ${grade} ps" signoff_run "${logs}/sgu_slice_${grade}_early.log" \
+        signoff/sgu_slice.toml -D grade=${grade} --early "$(make -s print-slice-placed-def)" \
+        --out "${logs}/signoff_sgu_slice_${grade}_early"
+    step "top early sign-off at ${grade} ps" signoff_run "${logs}/sgu_top_${grade}_early.log" \
+        signoff/sgu_top.toml -D grade=${grade} --early "$(make -s print-top-early-netlist)" \
+        --out "${logs}/signoff_sgu_top_${grade}_early"
+done
 
 # ---- Function results -------------------------------------------------------
 for level in sgu_slice sgu_top; do
@@ -85,6 +96,11 @@ for level in sgu_slice sgu_top; do
     status=$?
     cat "${logs}/${level}_function.log"
     record "${level} function" "${status}"
+    echo "==== ${level} function at 833 ps: ${grade_checks}"
+    wait "${function_pid[${level}_833]}"
+    status=$?
+    cat "${logs}/${level}_833_function.log"
+    record "${level} function at 833 ps" "${status}"
 done
 
 # ---- Tally ------------------------------------------------------------------

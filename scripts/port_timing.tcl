@@ -130,6 +130,13 @@ if {$level eq "slice"} {
     slice_idx_out 1 [list -through [slice_pins $index_outputs]] \
     slice_val_in  1 [list $slice_input_filter [slice_pins $value_inputs]] \
     slice_val_out 1 [list -through [slice_pins $value_outputs]] \
+    slice_work_in     0 [list $slice_input_filter [slice_pins {work_valid work_group* work_mask* work_last*}]] \
+    slice_work_ready  0 [list -through [slice_pins work_ready]] \
+    slice_head_out    0 [list -through [slice_pins {head_valid head_pos* head_data* head_mask* head_last*}]] \
+    slice_head_credit 0 [list $slice_input_filter [slice_pins head_credit*]] \
+    slice_cfg         0 [list $slice_input_filter [slice_pins cfg_*]] \
+    slice_rst_n       0 [list $slice_input_filter [slice_pins rst_n]] \
+    slice_stat        0 [list -through [slice_pins stat_*]] \
     apb_in        0 {-from {apb_sel apb_enable apb_write apb_addr* apb_wdata* apb_strb*}} \
     apb_out       0 {-to   {apb_rdata* apb_ready apb_slverr}} \
     scan          0 {-from {scan_en scan_mode scan_in*} -to scan_out*}]

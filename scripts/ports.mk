@@ -5,7 +5,7 @@
 
 STA ?= sta
 
-PORTS_DIR        := $(BUILD)/ports
+PORTS_DIR        := $(BUILD)/ports/$(GRADE)
 PORT_LEVELS      := slice top flat
 PORT_MODES       := func shift
 PORT_CORNERS     := SS TT FF

@@ -1,80 +1,23 @@
 # =============================================================================
 # sgu_slice.toml
-# Sign-off configuration of the gather slice
+# Sign-off configuration of the gather slice, at either speed grade
 # =============================================================================
+# The grade is a variable: 909 (1.1 GHz, the requirements' grade, and the
+# default) or 833 (1.2 GHz), as in
+#     signoff run signoff/sgu_slice.toml -D grade=833
+# Its file under signoff/grades gives the design file, the modes with the
+# core period and the port budgets, which are derived at each period.
 
-include = "signoff/sgu_slice.limits.toml"
-design  = "designs/sgu_slice.json"
+include = ["signoff/sgu_slice.limits.toml", "signoff/grades/sgu_slice_$grade.toml"]
+name    = "sgu_slice-$grade"
+
+[vars]
+grade = "909"
 
 [files]
 synth = "build/sgu_slice/1_synth/sgu_slice.v"
 def   = "build/sgu_slice/11_final/sgu_slice.def"
 gds   = "build/sgu_slice/11_final/sgu_slice.gds"
-
-# ---- Modes ------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/sgu_slice_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/sgu_slice_shift.sdc"]
-
-# ---- Port budgets -----------------------------------------------------------
-# The slice's own budgets, derived in the functional constraints from the
-# top's locked budgets and the wire across the top. The memory ports carry
-# the top's 365 ps plus 20 ps for the top's port buffer and stub, and their
-# inputs a minimum of -32 ps in both modes, since the slice pads them for
-# hold and the top does not.
-
-[[timing.port]]
-name      = "idx_*"
-modes     = ["func", "shift"]
-input_ns  = [-0.032, 0.385]
-output_ns = [0.0, 0.385]
-
-[[timing.port]]
-name      = "val_*"
-modes     = ["func", "shift"]
-input_ns  = [-0.032, 0.385]
-output_ns = [0.0, 0.385]
-
-[[timing.port]]
-name      = "work_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.500]
-output_ns = [0.0, 0.650]
-
-[[timing.port]]
-name      = "head_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.500]
-output_ns = [0.0, 0.680]
-
-[[timing.port]]
-name      = "cfg_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.350]
-
-[[timing.port]]
-name      = "stat_*"
-modes     = ["func"]
-output_ns = [0.0, 0.455]
-
-[[timing.port]]
-name      = "rst_n"
-modes     = ["func"]
-input_ns  = [0.0, 0.450]
-
-# Every other port, and every port in shift mode, with the drive and load
-# of the top's buffers
-[[timing.port]]
-name      = "*"
-input_ns  = [0.0, 0.350]
-output_ns = [0.0, 0.385]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
 
 # ---- Macros -----------------------------------------------------------------
 

@@ -1,25 +1,23 @@
 # =============================================================================
 # sgu_top.toml
-# Sign-off configuration of the top with four slices
+# Sign-off configuration of the top with four slices, at either speed grade
 # =============================================================================
+# The grade is a variable: 909 (1.1 GHz, the requirements' grade, and the
+# default) or 833 (1.2 GHz), as in
+#     signoff run signoff/sgu_top.toml -D grade=833
+# Its file under signoff/grades gives the design file and the modes with the
+# core period. The slice's sign-off of the same grade must have passed.
 
-include = "signoff/sgu_top.limits.toml"
-design  = "design.json"
+include = ["signoff/sgu_top.limits.toml", "signoff/grades/sgu_top_$grade.toml"]
+name    = "sgu_top-$grade"
+
+[vars]
+grade = "909"
 
 [files]
 synth = "build/sgu_top/1_synth/sgu_top.v"
 def   = "build/sgu_top/11_final/sgu_top.def"
 gds   = "build/sgu_top/11_final/sgu_top.gds"
-
-# ---- Modes ------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/sgu_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/sgu_top_shift.sdc"]
 
 # ---- Port drive and load ----------------------------------------------------
 # Every port, scan included, with the drive and load of the surrounding core's
@@ -46,6 +44,7 @@ model = ["models/fakeregfile_128x64.v"]
 name = "sgu_slice"
 lef  = "build/sgu_slice/views/sgu_slice.lef"
 gds  = "build/sgu_slice/11_final/sgu_slice.gds"
+report = "build/signoff/sgu_slice-$grade/report.json"
 lib  = { slow = "build/sgu_slice/views/sgu_slice_SS.lib", typical = "build/sgu_slice/views/sgu_slice_TT.lib", fast = "build/sgu_slice/views/sgu_slice_FF.lib" }
 
 # ---- Clock-domain crossings -------------------------------------------------

@@ -1,0 +1,75 @@
+# =============================================================================
+# sgu_slice_909.toml
+# Sign-off of the gather slice at the 1.1 GHz grade, clk at 909 ps
+# =============================================================================
+# Included by signoff/sgu_slice.toml with grade = "909".
+
+design = "designs/sgu_slice.json"
+
+# ---- Modes ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sgu_slice_func.sdc"]
+vars = { CORE_PERIOD = "909" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sgu_slice_shift.sdc"]
+vars = { CORE_PERIOD = "909" }
+
+# ---- Port budgets -----------------------------------------------------------
+# The slice's own budgets, derived in the functional constraints from the
+# top's locked budgets and the wire across the top. The memory ports carry
+# the top's 365 ps plus 20 ps for the top's port buffer and stub, and their
+# inputs a minimum of -32 ps in both modes, since the slice pads them for
+# hold and the top does not.
+
+[[timing.port]]
+name      = "idx_*"
+modes     = ["func", "shift"]
+input_ns  = [-0.032, 0.385]
+output_ns = [0.0, 0.385]
+
+[[timing.port]]
+name      = "val_*"
+modes     = ["func", "shift"]
+input_ns  = [-0.032, 0.385]
+output_ns = [0.0, 0.385]
+
+[[timing.port]]
+name      = "work_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name      = "head_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.680]
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.350]
+
+[[timing.port]]
+name      = "stat_*"
+modes     = ["func"]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.450]
+
+# Every other port, and every port in shift mode, with the drive and load
+# of the top's buffers
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.350]
+output_ns = [0.0, 0.385]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
