@@ -66,10 +66,11 @@ modes     = ["func"]
 input_ns  = [0.0, 0.445]
 
 # Every other port, and every port in shift mode, with the drive and load
-# of the top's buffers
+# of the top's buffers. The least input budget is the descriptor fields'
+# 310 ps, which shift mode keeps from the functional constraints.
 [[timing.port]]
 name      = "*"
-input_ns  = [0.0, 0.350]
+input_ns  = [0.0, 0.310]
 output_ns = [0.0, 0.385]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
