@@ -14,9 +14,10 @@ LEVELS  := sgu_slice sgu_top
 
 # The core period in ps is the speed grade's one parameter. Synthesis and
 # layout read the constraints at FLOW_PERIOD, which every stage's stamp
-# holds. Checks and sign-off read them at GRADE, the grade being judged, so
-# that one layout is timed at either grade without being rebuilt.
-FLOW_PERIOD := 909
+# holds: one layout, built at 833 ps, serves both grades. Checks and
+# sign-off read them at GRADE, the grade being judged, so that the layout is
+# timed at 909 and at 833 ps without being rebuilt.
+FLOW_PERIOD := 833
 GRADE       := $(FLOW_PERIOD)
 GRADES      := 909 833
 export CORE_PERIOD = $(GRADE)

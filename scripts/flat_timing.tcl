@@ -35,19 +35,24 @@ read_verilog $::env(SLICE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design sgu_top
 
-set ::clock_tree_built 1
-read_sdc constraints/sgu_top_${mode}.sdc
-
+# The parasitics are read before the constraints, so that the mean clock
+# arrival the port budgets count from is taken on the extracted clock tree.
 read_spef $::env(TOP_SPEF)
 foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
   read_spef -path $slice $::env(SLICE_SPEF)
 }
+
+set ::clock_tree_built 1
+read_sdc constraints/sgu_top_${mode}.sdc
 
 # ---- Slack ------------------------------------------------------------------
 
 set setup [worst_slack -max]
 set hold  [worst_slack -min]
 puts [format "flat %s %s: setup %.1f ps, hold %.1f ps" $mode $corner $setup $hold]
+puts "worst setup and hold paths:"
+report_checks -path_delay max -format full_clock -digits 1
+report_checks -path_delay min -format full_clock -digits 1
 if {$setup < 0} {
   incr failures
   puts "FAIL setup slack $setup ps"
