@@ -10,16 +10,19 @@ The sparse-index gather unit (``sgu_top``) is a hard block of
 contains four placed copies of the hardened slice (``sgu_slice``,
 74.304 x 110.16 um) and 22 SRAM macros. Its ports and registers are
 specified in the Berberis-SGU interface specification, and its design in the
-Berberis-SGU specification. This note goes with release 1.1 (commit
-``b395bf5``), in which both levels are signed off at the targets of the
-specification (run 16). Figures below come from run 15, which the release
-repeated, unless another run is named. Section 10 lists what changed from
-release 1.0 (commit ``351bd42``).
+Berberis-SGU specification. This note goes with release 1.2 (commit
+``98c94a1``), in which one layout is signed off at both levels at two speed
+grades: 1.1 GHz (909 ps), the specification's grade, and 1.2 GHz (833 ps)
+(run 19). Figures below come from run 18, which the release repeated, unless
+another run is named. Section 11 lists what an integrator sees change
+between the grades and from release 1.1 (commit ``b395bf5``), and section 10
+what changed from release 1.0 to 1.1.
 
 2. Clocks
 =========
 
-The block takes the core clock ``clk`` (909 ps) on M5 at its north-west
+The block takes the core clock ``clk`` (909 ps at the 1.1 GHz grade, 833 ps
+at the 1.2 GHz grade) on M5 at its north-west
 corner, 3.324 um from the west edge, where the core's clock spine must end.
 The APB clock ``pclk`` (10 ns) enters on the west edge. The two clocks are
 asynchronous.
@@ -29,19 +32,20 @@ row, where one level of an H reaches the four slice clock pins. The strip's
 registers hang on a tree built from a buffer beside the pin. The branches are
 balanced so that the slices' registers and the top's are clocked together.
 The table gives the insertion from the ``clk`` pin to the registers and SRAM
-clock pins of both levels, measured flat with the 5% derates (run 15). The
-skew is the latest late arrival less the earliest early one.
+clock pins of both levels, measured flat with the 5% derates (run 18). The
+skew is the latest late arrival less the earliest early one. The tree is the
+same at both grades.
 
 =======  ==================  ==========
 Corner   Insertion (ps)      Skew (ps)
 =======  ==================  ==========
-SS       288 to 379          91.0
-TT       215 to 285          70.0
-FF       172 to 234          62.0
+SS       278 to 378          99.9
+TT       207 to 283          76.0
+FF       166 to 231          65.0
 =======  ==================  ==========
 
 The spine is balanced to the block as a single sink with a latency of about
-350 ps at SS. The Liberty views of the top carry the same insertion in their
+315 ps at SS (the mean arrival at the block's registers). The Liberty views of the top carry the same insertion in their
 arcs, so a chip-level timer that reads them needs no extra latency.
 
 3. Port budgets
@@ -49,7 +53,8 @@ arcs, so a chip-level timer that reads them needs no extra latency.
 
 Every data port is timed from the mean clock arrival at the block's
 registers. Inputs are driven by a BUFx4 (RVT) and outputs see 10 fF. The
-table gives the budgets that the block meets, as external delays.
+table gives the budgets that the block meets, as external delays. They are
+the same in picoseconds at both grades.
 
 ====================================  ============  ============
 Ports                                 Max (ps)      Min (ps)
@@ -63,14 +68,17 @@ Ports                                 Max (ps)      Min (ps)
 
 The slice is signed off alone against budgets of its own, counted from the
 mean clock arrival at its registers and given in the Berberis-SGU interface
-specification, section 8.2. Its memory-port inputs have a maximum of 385 ps
+specification, section 8.2, which gives them at each grade. Its memory-port
+inputs have a maximum of 385 ps at both grades
 and a minimum of -32 ps, because the slice pads them for hold and the top's
 feed-through is only a port buffer and a stub (9.5 to 11.6 ps at FF, 16.0
 to 21.6 ps at SS). Its other ports have a minimum of 0 ps.
 
 The lane outputs are timed for a register file write port across the core.
 The resets have bounds of their own: ``rst_n`` and ``presetn`` reach their
-synchronizers within 1,818 ps, counted without clock latency. The Liberty
+synchronizers within two core cycles, 1,818 ps at 909 ps and 1,666 ps at
+833 ps, counted without clock latency; a path between ``clk`` and ``pclk``
+is bounded to one core cycle. The Liberty
 views cannot carry that bound (run 11), so the chip's timer must keep it as a
 maximum delay on the two reset pins.
 
@@ -157,8 +165,9 @@ the top grid inside the block. The chip grid joins the block on M9.
 
 The block's static IR drop is shared as 1.2% in the slice and 1.8% in the
 top, 3% per rail below the block's M9 pins at 0.63 V. With ideal supplies
-at those pins the block drops 0.77% in the slice and 1.48% in the top,
-2.25% in all, worst at the supply pins of slice 2 (run 15). The chip's
+at those pins and the power of the 833 ps workload, the block drops 0.78% in
+the slice and 1.58% in the top, 2.36% in all, worst at the supply pins of
+slice 2; at 909 ps 0.73% and 1.48% (run 18). The chip's
 grid must hold the block's M9 pins at the supply, and its own drop above
 them comes on top of the block's. Each two-port macro
 is taken at 2.5 mW and each single-port macro at 3.5 mW, 57 mW for the 22
@@ -182,13 +191,18 @@ Abstract               slice, top            LEF
 Timing model           slice, top            Liberty at SS, TT and FF
 Netlist                slice, top            Verilog
 Parasitics             slice, top            SPEF, one file for all corners
-Constraints            slice, top            SDC, functional and shift
+Constraints            slice, top            SDC, functional and shift, at each
+                                             grade (``*_MODE_909.sdc``,
+                                             ``*_MODE_833.sdc``)
 Rebank note            unit                  Berberis-SGU rebank note
 =====================  ====================  =========================================
 
 One SPEF serves every corner, because the kit's extraction rules hold a
-single corner. The SDC files source the sign-off command's helper for the
-mean clock arrival. The register file and RAM macros have no layout and are
+single corner. The SDC files of a grade set the core period (``set
+::core_period 909`` or ``833``) ahead of the project's constraints, which
+derive the clock, the crossing and reset bounds and the slice's budgets
+from it. They source the sign-off command's helper for the mean clock
+arrival. One GDS, LEF, netlist, SPEF and Liberty set serves both grades. The register file and RAM macros have no layout and are
 empty cells in the GDS. ``make commit-views`` copies the LEF, Liberty and SDC
 files into ``views/``, where the sign-off compares them with each rebuild.
 
@@ -232,3 +246,40 @@ The Liberty views of the top carry the later insertion in their arcs, so a
 chip-level timer that reads them needs no other change. The block's mean
 clock latency at SS, to which the spine is balanced, moves from 319 to
 327 ps.
+
+11. Speed grades and changes from release 1.1
+=============================================
+
+Release 1.2 is one layout with two speed grades. The RTL, the outlines, every
+pin (the LEF views are unchanged from release 1.1), the macros, the ports'
+protocol, the latencies and the port budgets in picoseconds are the same at
+both. Between the grades an integrator sees the clock period, the bounds
+that count core cycles, the power and the drop; from release 1.1 the layout
+was rebuilt with its repairs aimed at 833 ps. The table gives both.
+
+==========================================  ===================  ===================  ===================
+Figure                                      Release 1.1          Release 1.2,         Release 1.2,
+                                            (run 15)             909 ps (run 18)      833 ps (run 18)
+==========================================  ===================  ===================  ===================
+Core clock                                  909 ps               909 ps               833 ps
+Setup at SS, slice / top / flat             +35.6 / +51.7 /      +55.4 / +124.3 /     +19.4 / +48.3 /
+                                            +37.7 ps             +105.0 ps            +29.0 ps
+Hold at FF, slice / top / flat              +7.6 / +8.2 /        +5.8 / +7.8 /        +5.8 / +7.8 /
+                                            +7.7 ps              +6.0 ps              +6.0 ps
+Clock-domain crossing bound                 909 ps               909 ps               833 ps
+Reset assertion bound                       1,818 ps             1,818 ps             1,666 ps
+Flat insertion at SS / skew                 288-379 / 91.0 ps    278-378 / 99.9 ps    278-378 / 99.9 ps
+Block power, workload                       221.8 mW             222.2 mW             236.9 mW
+Static IR drop, slice and top               0.77%, 1.48%         0.73%, 1.48%         0.78%, 1.58%
+Placed cells of the unit (with taps)        88,723 (98,310)      91,072 (100,659)     same layout
+Hold buffers of the unit                    4,660                5,953                same layout
+==========================================  ===================  ===================  ===================
+
+The flat setup of release 1.1 was read with the constraints before the
+parasitics (run 18, section 3). The slice's budgets of its inner interfaces
+differ by grade, as the interface specification's section 8.2 gives; an
+integrator of the whole block sees only the top's budgets, which do not.
+The block's mean clock latency at SS, to which the spine is balanced, is
+315 ps (release 1.1: 327 ps). The router's coupling-aware estimate at
+833 ps reads negative slack (README, open items); the chip's timer should
+time the block's crosstalk.

@@ -26,9 +26,13 @@ The unit has two clock domains. The table lists them.
 Clock         Period      Reset (active low)              Domain contents
 ============  ==========  ==============================  ==========================
 ``clk``       909 ps      ``rst_n``                       everything but APB
+              or 833 ps
 ``pclk``      10 ns       ``presetn``                     APB port, control registers
 ============  ==========  ==============================  ==========================
 
+The core clock's period is 909 ps at the 1.1 GHz grade and 833 ps at the
+1.2 GHz grade; one layout serves both, with the same ports, protocol and
+latencies, and the slot read stays 5 cycles at the ports at either grade.
 The two clocks are asynchronous. Each reset is asserted asynchronously and is
 released inside ``sgu_top`` through a two-flop synchronizer in its own domain.
 ``rst_n`` must stay low for at least eight ``clk`` cycles and at least four
@@ -361,22 +365,27 @@ These rules hold inside the slice and were checked by the protocol models.
 
 The slice is signed off alone against the external delays in the table,
 counted from the mean clock arrival at its own registers, in both modes
-unless the table says otherwise. Inputs are driven by a BUFx4 (RVT) and
-outputs see 10 fF.
+unless the table says otherwise, at each grade. Inputs are driven by a BUFx4
+(RVT) and outputs see 10 fF. The 833 ps budgets were derived again from the
+top's need on release 1.1's layout (run 17): the top's budget in ps stays,
+and the time that the top's registers and wires take outside the slice is
+kept, with half the flat slack left at 833 ps on top of it.
 
-===================================  ========  ========  =============================================
-Ports                                Max (ps)  Min (ps)  Derivation
-===================================  ========  ========  =============================================
-``idx_``, ``val_`` inputs            385       -32       the top's 365 ps and its feed-through
-``idx_``, ``val_`` outputs           385       0         the top's 365 ps and its feed-through
-``work_`` inputs, ``head_credit``    500       0         a top register and up to 200 um of wire
-``work_ready``                       650       0         read by the dealer in the same cycle
-``head_`` outputs                    680       0         the top's crossbar and lane register
-``cfg_`` inputs (func only)          350       0         static descriptor registers 250 um away
-``rst_n``                            450       0         the top's reset synchronizer and tree
-``stat_`` outputs                    455       0         half the cycle on each side
-``scan_`` ports                      400       0         3,500 ps in shift mode
-===================================  ========  ========  =============================================
+===================================  ==========  ==========  ========  =============================================
+Ports                                Max (ps),   Max (ps),   Min (ps)  Derivation
+                                     909 ps      833 ps
+===================================  ==========  ==========  ========  =============================================
+``idx_``, ``val_`` inputs            385         385         -32       the top's 365 ps and its feed-through
+``idx_``, ``val_`` outputs           385         385         0         the top's 365 ps and its feed-through
+``work_`` inputs                     500         415         0         a top register and up to 200 um of wire
+``head_credit``                      500         480         0         as ``work_``
+``work_ready``                       650         645         0         read by the dealer in the same cycle
+``head_`` outputs                    680         670         0         the top's crossbar and lane register
+``cfg_`` inputs (func only)          350         310         0         static descriptor registers 250 um away
+``rst_n``                            450         445         0         the top's reset synchronizer and tree
+``stat_`` outputs                    455         465         0         the top's status logic
+``scan_`` ports                      400         400         0         3,500 ps in shift mode
+===================================  ==========  ==========  ========  =============================================
 
 The memory-port inputs are padded for hold in the slice alone. The top's
 feed-through is its port buffer and a straight stub, which its layout holds

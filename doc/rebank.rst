@@ -64,8 +64,10 @@ bank mux follows the macro outputs and the result is registered at once,
 between the two macro columns. The bank mux and the wire from the far bank
 are new in this cycle. The 218 ps access, taken with a 10% derate as 240 ps,
 leaves 639 ps of the 909 ps period after the 30 ps setup uncertainty for the
-address launch, the mux, the wire and setup. The number of cycles from the
-return port to the lanes does not change.
+address launch, the mux, the wire and setup, and 563 ps of the 833 ps period
+of the 1.2 GHz grade. The number of cycles from the return port to the lanes
+does not change at either grade: release 1.2 times the read at 833 ps with no
+endpoint within 150 ps of failing (run 18), so no stage was added.
 
 3. Row-pointer buffer
 =====================

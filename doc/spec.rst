@@ -9,7 +9,10 @@ The sparse-index gather unit (SGU) serves one vector core of an HPC
 processor. It takes a CSR descriptor and the row pointers of a range of rows,
 fetches the 32-bit column indices of those rows, gathers the FP64 value at
 each index and returns the values in element order on eight 64-bit lanes.
-The unit is implemented in ASAP7 at a core clock of 1.1 GHz (909 ps). Two SRAM
+The unit is implemented in ASAP7 at a core clock of 1.1 GHz (909 ps), and the
+same layout is signed off at a second speed grade of 1.2 GHz (833 ps), with
+the same function, outlines, pins and macros (section 10 of the architecture
+plan; release 1.2). Two SRAM
 shapes were withdrawn by the memory release, and the value buffer and the
 row-pointer buffer were rebanked onto listed shapes without other change. The
 ports and registers are specified in the Berberis-SGU interface
@@ -226,8 +229,9 @@ The unit has two asynchronous clocks. The table gives them by mode.
 ==========  ==================  =============  ===================================
 Clock       Functional period   Shift period   Source
 ==========  ==================  =============  ===================================
-``clk``     909 ps              10 ns          north-west corner, end of the
-                                               core's clock spine
+``clk``     909 ps (1.1 GHz     10 ns          north-west corner, end of the
+            grade) or 833 ps                   core's clock spine
+            (1.2 GHz grade)
 ``pclk``    10 ns               10 ns          west edge, with the APB port
 ==========  ==================  =============  ===================================
 
@@ -442,18 +446,28 @@ from the activity of the sustained workload run.
 
 The external delays are counted from the mean clock arrival at the port
 registers, so the insertion delay does not consume them. The setup
-uncertainty is 30 ps and the hold uncertainty 8 ps at both levels. The table
-gives the external delay of each top interface and the time left inside the
-top for the path to or from its register.
+uncertainty is 30 ps and the hold uncertainty 8 ps at both levels and both
+grades. The external delays stay in picoseconds at the 1.2 GHz grade, so the
+path inside loses the whole 76 ps. The table gives the external delay of
+each top interface and the time left inside the top for the path to or from
+its register at each grade.
 
-================================  ==========  ===========
-Interface                         External    Inside
-================================  ==========  ===========
-Descriptor, row pointers (in)     410 ps      469 ps
-Lanes (out)                       455 ps      424 ps
-Index and value ports (each way)  365 ps      514 ps
-APB (each way)                    4 ns        5.97 ns
-================================  ==========  ===========
+================================  ==========  ===========  ===========
+Interface                         External    Inside,      Inside,
+                                              909 ps       833 ps
+================================  ==========  ===========  ===========
+Descriptor, row pointers (in)     410 ps      469 ps       393 ps
+Lanes (out)                       455 ps      424 ps       348 ps
+Index and value ports (each way)  365 ps      514 ps       438 ps
+APB (each way)                    4 ns        5.97 ns      5.97 ns
+================================  ==========  ===========  ===========
+
+The slice's own budgets for its inner interfaces (``work_``, ``head_``,
+``cfg_``, ``rst_n``, ``stat_``) are derived at each grade from the top's
+need, as the functional constraints of the slice tabulate; at 833 ps they
+were derived again from release 1.1's layout (run 17). The bound on the
+clk and pclk crossings is one core cycle and the bound on the reset
+assertion two, at either grade.
 
 The memory ports pass through the top on buffers only. The time inside is
 shared between the top's short wire and the slice's path to or from its
@@ -476,7 +490,9 @@ the bank mux and the wire to   mux, between the bank columns. With a 10%
 the far bank in one cycle,     derate on the typical-only macro the access is
 218 ps of which is access.     240 ps, leaving 909 - 30 - 240 = 639 ps for the
                                address launch, the mux, the wire and setup
-                               (an estimate).
+                               (an estimate), and 563 ps at 833 ps. No
+                               endpoint of the read is within 150 ps of
+                               failing at 833 ps (run 18).
 Run detection has one cycle    The previous index plus one is precomputed, so
 to extend the open burst, and  the decision is an equality compare.
 issue cannot be deepened.
@@ -651,7 +667,9 @@ After the freeze the layout scripts were completed for closure, with the
 clock trunk of section 4.1, the scan order by clock leaf of section 5 and
 the ECO stage, which repairs the routed database on extracted parasitics
 before the final stage (run 12). Release 1.1 kept the RTL and recovered the
-top's area at the causes of its repair cells (runs 14 and 15). A later change to the RTL of this design is
+top's area at the causes of its repair cells (runs 14 and 15). Release 1.2
+keeps the RTL too: the layout is built with the flow at 833 ps and signed off
+at 909 and at 833 ps (runs 17 to 19). A later change to the RTL of this design is
 made as an ECO on its routed database, with its own sign-off configuration.
 
 10.1 Outlines at RTL freeze
@@ -662,8 +680,9 @@ The slice core is sized from the netlist after the scan swap. Its cells take
 utilization asks for about 7,720 um2. The macro column of three macros with
 their keep-outs sets a height of 108.0 um (400 rows), which gives a core of
 72.1 x 108.0 um (7,792 um2). With the 2.16 um margin on each side the slice
-outline is 74.304 x 110.16 um (8,185 um2). Placed, the core is at 55.3%, and
-with the clock tree and hold buffers at 56.9% (run 15).
+outline is 74.304 x 110.16 um (8,185 um2). Placed, the core is at 55.5%, and
+with the clock tree and hold buffers at 57.0% (run 18; release 1.1: 55.3%
+and 56.9%).
 
 The top's width is four slices at a pitch of 85.104 um (the slice width and
 one 10.8 um channel), 3 x 85.104 + 74.304 = 329.6 um. Its height is the
@@ -685,28 +704,30 @@ sgu_top    329.616 x 170.64        333.936 x 174.96        58,425
 -----------------
 
 The table gives the placed cells of each level by kind from the final
-databases of run 15. Logic is the synthesized logic apart from flops and
+databases of run 18. Logic is the synthesized logic apart from flops and
 clock gates, with the logic that setup repair rebuilt, and the repair kinds
 are the buffers that each repair step added. Fill is not counted.
 
 ==================  =========  =========  ===========
 Kind                sgu_slice  sgu_top    Unit
 ==================  =========  =========  ===========
-Logic               9,254      9,464      46,480
+Logic               9,147      9,609      46,197
 Scan flops          4,712      6,581      25,429
 Clock gates         159        51         687
 Port buffers        613        2,166      4,618
-Slew repair         338        778        2,130
-Setup repair        501        1,532      3,536
-Hold repair         925        960        4,660
-Clock buffers       145        603        1,183
-Placed cells        16,647     22,135     88,723
+Slew repair         271        542        1,626
+Setup repair        900        1,808      5,408
+Hold repair         967        2,085      5,953
+Clock buffers       149        558        1,154
+Placed cells        16,918     23,400     91,072
 Taps                1,206      4,763      9,587
-With taps           17,853     26,898     98,310
+With taps           18,124     28,163     100,659
 ==================  =========  =========  ===========
 
 The unit column counts the slice four times. Placed cells are counted as the
 sign-off counts them, without taps and fill; this is the figure that the
-plan's 100,000 placed cells is compared with, and the unit holds 88,723.
-With taps it holds 98,310. Release 1.0 held 99,426 and 109,013, with 31,334
+plan's 100,000 placed cells is compared with, and the unit holds 91,072.
+With taps it holds 100,659. Release 1.1 held 88,723 and 98,310 (run 15),
+with 4,660 hold buffers in the unit; release 1.2's repair at 833 ps adds
+setup repair and hold buffers. Release 1.0 held 99,426 and 109,013, with 31,334
 and 36,097 in the top (run 12); run 14 gives the causes of the difference.

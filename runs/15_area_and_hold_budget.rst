@@ -201,11 +201,11 @@ flat   FF min  a path into ``u_slice2/u_tracker.outstanding_q[30]/SI``          
 =====  ======  =====================================================================  ==========
 
 The top's worst supply drop is 10.34 mV (1.48%) at the supply pins of
-slice 2, as in run 12; its VDD drop map is ``doc/images/sgu_top_ir_VDD.png``.
+slice 2, as in run 12; its VDD drop map is ``doc/images/sgu_top_ir_VDD_r15.png``.
 The routed top is shown below with its supply grid, fill and signal wires
 hidden, and after it the classes of its added cells.
 
-.. image:: ../doc/images/sgu_top_routed.png
+.. image:: ../doc/images/sgu_top_routed_r15.png
 
 .. image:: ../doc/images/sgu_top_repair_classes.png
 

@@ -42,6 +42,9 @@ Run    Level        Stage          WNS (ps)   TNS (ps)  Hold    Overflow    DRC 
 15     sgu_slice    sign-off       +35.6      0         +7.6    0           0    SIGNOFF PASS, 56.9%, 2,996 um2
 15     sgu_top      sign-off       +51.7      0         +8.2    0           0    SIGNOFF PASS, 22,135 cells
 16     both         release        +35.6      0         +7.6    0           0    clean checkout, both PASS, 1.1
+17     both         classes, 833   -43.5      -2,152    n/a     n/a         n/a  release 1.1 timed at 833 ps
+18     both         sign-off       +19.4      0         +5.8    0           0    flow at 833 ps, 4 runs PASS
+19     both         release        +19.4      0         +5.8    0           0    clean checkout, 4 runs PASS, 1.2
 =====  ===========  =============  =========  ========  ======  ==========  ===  ==================================
 
 Runs 03 and 04 are trials that were not kept. Their records give the
@@ -58,7 +61,11 @@ bars; its row gives the slice's setup and the top's hold. Run 14 classified
 release 1.0's repair cells by the nets that they serve, run 15 removed their
 causes and moved the memory ports' hold padding into the slice alone, and
 run 16 is release 1.1, built and judged as run 13 was; its row gives the
-slice's setup and hold.
+slice's setup and hold. Run 17 timed release 1.1's layout at 833 ps by path
+class; its row gives the slice's worst class. Run 18 built the layout with
+the flow at 833 ps and signed it off at 909 and 833 ps at both levels, and
+run 19 is release 1.2, built and judged as run 16 was at both grades; their
+rows give the slice's setup at 833 ps and its hold.
 
 2. Releases
 ===========
@@ -72,6 +79,8 @@ holds no tags. The table gives the releases.
 Release  Release commit   Record commit    Run  What changed
 =======  ===============  ===============  ===  ==================================================
 1.0      ``351bd42``      ``d948d13``      13   first signed-off release of both levels
-1.1      ``b395bf5``      the next commit  16   top area, one hold budget at the memory ports,
+1.1      ``b395bf5``      ``e65202a``      16   top area, one hold budget at the memory ports,
                                                 pins held from release 1.0
+1.2      ``98c94a1``      the next commit  19   one layout built at 833 ps, signed off at
+                                                909 ps and at 833 ps (1.2 GHz) at both levels
 =======  ===============  ===============  ===  ==================================================
