@@ -81,6 +81,6 @@ Release  Release commit   Record commit    Run  What changed
 1.0      ``351bd42``      ``d948d13``      13   first signed-off release of both levels
 1.1      ``b395bf5``      ``e65202a``      16   top area, one hold budget at the memory ports,
                                                 pins held from release 1.0
-1.2      ``98c94a1``      the next commit  19   one layout built at 833 ps, signed off at
+1.2      ``98c94a1``      ``4dc543a``      19   one layout built at 833 ps, signed off at
                                                 909 ps and at 833 ps (1.2 GHz) at both levels
 =======  ===============  ===============  ===  ==================================================
