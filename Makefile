@@ -74,6 +74,7 @@ include scripts/accuracy.mk
 include scripts/causes.mk
 include scripts/ports.mk
 include scripts/classes.mk
+include tools/crosstalk.mk
 
 # ---- Content stamps ---------------------------------------------------------
 # A stage reruns when the content of its inputs changes, not their dates. Its
