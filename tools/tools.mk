@@ -48,23 +48,3 @@ define prove_equivalence
 	  EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_SECONDS=$(EQUIV_WALL_SECONDS) \
 	  $(EQUIV) $(1) $(2) $(3) $(@D)/job
 endef
-
-# ---- Crosstalk estimate -----------------------------------------------------
-# The router's own coupling-aware timing of both final layouts at GRADE:
-# worst setup at SS and hold at FF, plain, without coupling and with it. An
-# estimate of the router, not a sign-off; a run that writes no report fails.
-CROSSTALK_DIR := $(BUILD)/crosstalk/$(GRADE)
-
-.PHONY: crosstalk
-crosstalk: $(BUILD)/sgu_slice/11_final/sgu_slice.odb $(BUILD)/sgu_top/11_final/sgu_top.odb
-	@mkdir -p $(CROSSTALK_DIR)
-	@rm -f $(CROSSTALK_DIR)/*.txt
-	@for level in sgu_slice sgu_top; do \
-	  DESIGN=$$level BUILD_DIR=$(BUILD)/$$level SDC_FILE=constraints/$${level}_func.sdc \
-	  CORE_PERIOD=$(GRADE) VIEWS_DIR=$(SLICE_VIEWS) THREADS=$(PNR_THREADS) CORNER=SS CORNERS="SS FF" \
-	  RESULTS=$(CROSSTALK_DIR)/$$level.txt $(PNR) tools/crosstalk.tcl > $(CROSSTALK_DIR)/$$level.log 2>&1 & \
-	done; wait
-	@status=0; for level in sgu_slice sgu_top; do \
-	  if grep -q '^end$$' $(CROSSTALK_DIR)/$$level.txt 2>/dev/null; then cat $(CROSSTALK_DIR)/$$level.txt; \
-	  else echo "FAIL no crosstalk report for $$level (see $(CROSSTALK_DIR)/$$level.log)"; status=1; fi; \
-	done; exit $$status
