@@ -109,6 +109,16 @@ command = "scripts/four_state.sh rtl"
 says    = "apb_ready[0] is x"
 
 [[fault]]
+patch   = "tests/faults/index_base_moves.patch"
+command = "scripts/four_state.sh rtl"
+says    = "index base changed in the cycle before a queue load"
+
+[[fault]]
+patch   = "tests/faults/value_base_moves.patch"
+command = "scripts/four_state.sh rtl"
+says    = "value base changed in the cycle before a request load"
+
+[[fault]]
 name    = "parasitics_fifty_times"
 build   = "awk '/^\\*CAP/ {cap = 1} /^\\*(RES|END)/ {cap = 0} cap && $1 ~ /^[0-9]+$/ {$NF = $NF * 50} {print}' build/sgu_top/11_final/sgu_top.spef > build/sgu_top/11_final/damaged.spef && mv build/sgu_top/11_final/damaged.spef build/sgu_top/11_final/sgu_top.spef"
 command = "make -o build/sgu_slice/11_final/sgu_slice.odb -o build/sgu_top/11_final/sgu_top.odb flat-timing FLAT_CORNERS=SS FLAT_MODES=func"

@@ -370,6 +370,13 @@ module sgu_run_merge (
     request_address_q[3:0]  <= 4'd0;
   end
 
+  // The value base reaches the request address on a two-cycle path (a
+  // multicycle path in the constraints), so it must never change at the edge
+  // before a load.
+  a_value_base_settled: assert property (
+    @(posedge clk) disable iff (!rst_n) queue_pop |-> $stable(cfg_value_base)
+  ) else $error("value base changed in the cycle before a request load");
+
   // ---- Transfer record ------------------------------------------------------
 
   // The tag counts as outstanding one edge after the transfer, the earliest

@@ -133,4 +133,13 @@ module sgu_work_queue (
 
   assign busy = input_valid_q || queue_valid;
 
+  // ---- Index base timing ----------------------------------------------------
+
+  // The index base reaches the queue entries on a two-cycle path (a multicycle
+  // path in the constraints), so it must never change at the edge before a
+  // load. It changes only when a descriptor is taken while every slice is idle.
+  a_index_base_settled: assert property (
+    @(posedge clk) disable iff (!rst_n) input_valid_q |-> $stable(cfg_index_base)
+  ) else $error("index base changed in the cycle before a queue load");
+
 endmodule
