@@ -41,7 +41,7 @@ if {[info exists trunk_cell]} {
   source $flow_dir/clock_trunk.tcl
 }
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells \
-  -max_skew $clock_max_skew
+  -max_skew $clock_max_skew -apply_ndr half
 set_propagated_clock [all_clocks]
 keep_port_nets
 
@@ -156,6 +156,23 @@ dict for {name entries} $pins_by_macro {
 if {[info exists trunk_cell]} {
   balance_branches [branch_groups]
 }
+
+# ---- Clock trunk rule --------------------------------------------------------
+
+# The tree builder gives the upper half of its levels twice the least
+# spacing. The clock port's net and the trunk's nets, whose edges reach every
+# register, get twice the width as well. The router has no shield command,
+# so no clock net is shielded.
+set trunk_layers [string map {- :} $clock_layers]
+create_ndr -name clock_trunk -width [list $trunk_layers *2] -spacing [list $trunk_layers *2]
+set trunk_nets [list [[$block findBTerm $clock_pin] getNet]]
+if {[info exists ::structure_nets]} {
+  lappend trunk_nets {*}$::structure_nets
+}
+foreach net [lsort -unique $trunk_nets] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "clock tree: [llength [lsort -unique $trunk_nets]] trunk nets at twice the width and spacing"
 
 # ---- Scan order by clock leaf ---------------------------------------------------
 

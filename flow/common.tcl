@@ -173,10 +173,10 @@ proc check_constraints {} {
 # their nets no slew and the repair of slew and capacitance passes them by.
 # The case analysis is lifted while those limits are repaired.
 proc repair_electrical {} {
-  global slew_margin
+  global slew_margin max_wire_length
   set held [get_ports -quiet {scan_en scan_mode}]
   unset_case_analysis $held
-  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_wire_length $max_wire_length
   set_case_analysis 0 $held
 }
 

@@ -15,6 +15,8 @@ file mkdir $eco_dir
 set report $eco_dir/eco.rpt
 file delete $report
 set block [ord::get_db_block]
+set ::rerouted {}
+source $flow_dir/coupling_rules.tcl
 
 # ---- Extracted timing ----------------------------------------------------------
 
@@ -113,6 +115,9 @@ proc route_changes {label standing wired} {
       lappend touched $net
     }
   }
+  foreach name $::rerouted {
+    lappend touched [$block findNet $name]
+  }
   set rewired 0
   foreach net [lsort -unique $touched] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -193,6 +198,19 @@ if {$total == 0 && !$rebuild} {
   route_changes repair $standing $wired
   extract repaired
   violations repaired
+
+  # The hold victims of coupling are nets near the hold bound that the
+  # router drew long, often as detours, so they are found on the drawn
+  # wires, given their spacing rules and routed again.
+  set ::rerouted [rule_victims {hold} routed]
+  if {[llength $::rerouted]} {
+    set standing [cell_places]
+    set wired    [net_pins]
+    global_route -start_incremental
+    route_changes ruled $standing $wired
+    extract ruled
+    violations ruled
+  }
 }
 
 # ---- Checks ------------------------------------------------------------------

@@ -34,9 +34,11 @@ previous_11_final       := 10_eco
 
 FINAL_STAGE := 11_final
 
-more_inputs_2_floorplan  := flow/pins/sgu_slice.tcl flow/pins/sgu_top.tcl
-more_inputs_8_clock_tree := flow/clock_trunk.tcl flow/clock_balance.tcl flow/scan_reorder.tcl
-more_inputs_10_eco       := flow/clock_balance.tcl
+more_inputs_2_floorplan    := flow/pins/sgu_slice.tcl flow/pins/sgu_top.tcl
+more_inputs_5_global_place := flow/crossing_region.tcl
+more_inputs_8_clock_tree   := flow/clock_trunk.tcl flow/clock_balance.tcl flow/scan_reorder.tcl
+more_inputs_9_route        := flow/coupling_rules.tcl
+more_inputs_10_eco         := flow/clock_balance.tcl flow/coupling_rules.tcl
 
 # Stages behind the clock tree time the slow and the fast corner together.
 corners_8_clock_tree := SS FF

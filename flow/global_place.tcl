@@ -8,6 +8,12 @@ open_stage 4_scan_swap
 setup_design
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# ---- Crossing region ---------------------------------------------------------
+
+if {[info exists crossing_apb_cells]} {
+  source $flow_dir/crossing_region.tcl
+}
+
 # ---- Placement ---------------------------------------------------------------
 
 global_placement -timing_driven -routability_driven -density $place_density \

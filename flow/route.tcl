@@ -29,6 +29,15 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $route_dir/congestion_repair.rpt
 check_placement -verbose
 
+# ---- Spacing rules -----------------------------------------------------------
+
+# The rules go on the nets as the repair left them, and every net is routed
+# again so that the ruled nets get their free tracks.
+source $flow_dir/coupling_rules.tcl
+estimate_parasitics -global_routing
+rule_victims {setup hold}
+global_route -congestion_report_file $route_dir/congestion_rules.rpt -verbose
+
 # ---- Antennas ----------------------------------------------------------------
 
 # The technology LEF of the kit has no antenna rules and the cell library

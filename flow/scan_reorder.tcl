@@ -10,23 +10,50 @@
 # leaf. The first and last stage of a chain and every synchronizer pair stay
 # where they are, so the ports and the chain lengths do not change.
 
-proc scan_loads {net pin} {
+# Setup repair before the tree can split a flop's output net with a pair of
+# inverters, which leaves the next scan input behind them. Scan inputs are
+# therefore followed through buffers and inverters, and one behind an odd
+# number of inverters stops the stage. Data inputs are followed through
+# buffers alone.
+proc scan_loads {net pin {inverted 0}} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq $pin && [string match SDFH* [[$inst getMaster] getName]]} {
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq $pin && [string match SDFH* $master]} {
+      if {$inverted} {
+        error "scan input [$inst getName]/$pin is behind an odd number of inverters"
+      }
       lappend found $iterm
-    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+    } elseif {[string match BUF* $master] || ($pin eq "SI" && [string match INV* $master])} {
       set next [[$inst findITerm Y] getNet]
       if {$next ne "NULL"} {
-        lappend found {*}[scan_loads $next $pin]
+        lappend found {*}[scan_loads $next $pin [expr {$inverted ^ [string match INV* $master]}]]
       }
     }
   }
   return $found
+}
+
+proc reaches_port {net port} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL" && [reaches_port $next $port]} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 proc chain_flops {bit} {
@@ -44,6 +71,13 @@ proc chain_flops {bit} {
   if {[llength $loads] > 1} {
     error "scan chain $bit forks after [[lindex $flops end] getName]"
   }
+
+  # A walk that ends before the scan output would leave the rest of the
+  # chain in its stitched order.
+  set last [lindex $flops end]
+  if {![reaches_port [[$last findITerm QN] getNet] "scan_out\[$bit\]"]} {
+    error "scan chain $bit ends at [$last getName], short of scan_out\[$bit\]"
+  }
   return $flops
 }
 
@@ -58,7 +92,7 @@ proc drop_dangling {net} {
         set driver $iterm
       }
     }
-    if {$loads || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$loads || $driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
       return
     }
     set cell [$driver getInst]

@@ -80,13 +80,15 @@ set scan_edge north
 # ---- Clock tree --------------------------------------------------------------
 
 # The slice keeps 250 ps of insertion at the slow corner and a share of the
-# 100 ps skew that both levels have together. The register file clock pins
-# hang on the register tree.
+# 100 ps skew that both levels have together. The tree builder keeps 35 ps
+# of its skew limit back for legalizing and routing, so a limit of 45 ps
+# leaves it 10 ps of its own. The register file clock pins hang on the
+# register tree.
 set clock_wire_layer  M5
 set clock_root_cell   BUFx12f_ASAP7_75t_L
 set clock_cells       {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_macro_cell  BUFx12f_ASAP7_75t_L
-set clock_max_skew    30
+set clock_max_skew    45
 set hung_clock_pins   {fakeregfile_128x64 {wclk rclk}}
 
 # The register file clock pins hang one level above the nearest leaf. At the
@@ -102,6 +104,10 @@ set hold_margin       5
 # repair takes it as it is. Setup is repaired 20 ps past zero, because the
 # worst paths (the address sums from cfg_ into the work queue) came out 17
 # to 29 ps at sign-off from one placement to the next with 10 ps.
+# No wire runs longer than this without a repeater. A weak driver on an
+# unbuffered wire of 60 to 110 um lost up to 100 ps to coupling in the
+# router's estimate, against tens of ps on the same wire cut in two.
+set max_wire_length   40
 set slew_margin       0
 set setup_margin      20
 
@@ -111,6 +117,15 @@ set setup_margin      20
 set clock_tree_hold   0
 
 # ---- Routing -----------------------------------------------------------------
+
+# Long nets on paths near their bound get twice the least spacing
+# (coupling_rules.tcl), setup judged on the global routes at SS and hold at
+# FF. The ECO rules the hold nets again on their drawn wires, since
+# detours make nets with a short span long.
+set victim_layers      M2:M6
+set victim_setup_slack 100
+set victim_hold_slack  20
+set victim_span        20.0
 
 # Each threshold flavour has its own implant, so the gaps beside it take fill
 # of the same flavour. Fill goes in after routing, so plain fillers are used

@@ -98,14 +98,24 @@ set scan_chains {
 }
 set scan_edge west
 
+# The registers of both ends of the clk/pclk crossings, and the logic
+# between them, keep in a region by the APB pins (crossing_region.tcl).
+set crossing_apb_cells     {u_apb_regs.*}
+set crossing_core_cells    {u_core_regs.*}
+set crossing_ports         {apb_*}
+set crossing_region_width  25.0
+set crossing_region_margin 2.0
+
 # ---- Clock tree --------------------------------------------------------------
 
 # The core clock enters at the north-west corner. A trunk takes it to a
 # point above the middle of the slice row, from which an H reaches the four
 # slice clock pins and another the taps of the north strip's columns (see
 # clock_trunk.tcl). The tree builder builds the leaves under the taps, and
-# the row-pointer RAM clock pins hang on those leaves. The skew limit is the
-# top's share of the 100 ps of both levels.
+# the row-pointer RAM clock pins hang on those leaves. The tree builder
+# keeps 50 ps of its skew limit back for legalizing and routing, and a
+# limit under that bounds nothing (CTS-0911: 40 ps left the strip's tree at
+# 92 ps), so the limit is 60 ps, which leaves it 10 ps of its own.
 set trunk_cell        BUFx12f_ASAP7_75t_L
 set trunk_step        75.0
 set trunk_port_gap    3.0
@@ -117,7 +127,7 @@ set clock_wire_layer  M5
 set clock_root_cell   BUFx12f_ASAP7_75t_L
 set clock_cells       {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_macro_cell  BUFx12f_ASAP7_75t_L
-set clock_max_skew    40
+set clock_max_skew    60
 set hung_clock_pins   {fakeram_256x64 {clk}}
 set macro_clock_lift  0
 
@@ -125,11 +135,20 @@ set macro_clock_lift  0
 # each level must keep 5 ps, so hold is repaired to 7 ps.
 set hold_margin       7
 
+# Wire length is left to timing here. A limit of 60 um put weak length
+# buffers on the dealer's long outputs, whose coupled estimate then read
+# -290 ps (run 24).
+set max_wire_length   0
+
 # Repair keeps 10% under the libraries' slew and capacitance limits, because
 # the slice views' input tables end at 311 ps and a slower edge at a slice
 # pin would be timed by extrapolation.
 set slew_margin       10
-set setup_margin      0
+
+# Setup is repaired 15 ps past zero, because the flat design counts the port
+# budgets from a mean clock arrival that takes in the slices, which left the
+# row-pointer valid at -2.2 ps at 833 ps (run 25).
+set setup_margin      15
 set clock_tree_hold   1
 
 # ---- ECO -----------------------------------------------------------------------
@@ -137,6 +156,15 @@ set clock_tree_hold   1
 set eco_hold_rebuild  1
 
 # ---- Routing -----------------------------------------------------------------
+
+# Long nets on paths near their bound get twice the least spacing
+# (coupling_rules.tcl), setup judged on the global routes at SS and hold at
+# FF. The ECO rules the hold nets again on their drawn wires, since
+# detours make nets with a short span long.
+set victim_layers      M2:M7
+set victim_setup_slack 100
+set victim_hold_slack  20
+set victim_span        20.0
 
 set fill_cells        {}
 foreach vt {R L SL} {

@@ -164,3 +164,22 @@ pin-check-fault: $(PIN_FAULT_LEF)
 	  echo "the pin check passed a moved pin"; exit 1; fi
 	grep -q "moved or missing: clk " $(BUILD)/pin_fault/check.log
 	@echo "the pin check rejects a moved pin"
+
+# ---- Hold cells by level ----------------------------------------------------
+# The unit's 6,300 hold cells are shared out, a slice cell counting four
+# times: 1,000 in each slice and 2,300 in the top.
+HOLD_BUDGETS := --slice-budget 1000 --top-budget 2300 --unit-budget 6300
+
+.PHONY: hold-budget hold-budget-fault
+
+hold-budget: $(call final_file,sgu_slice,def) $(call final_file,sgu_top,def)
+	python3 scripts/hold_budget.py $^ $(HOLD_BUDGETS)
+
+# The check must fail when the top's hold cells are counted four times, as
+# if they stood in each slice.
+hold-budget-fault: $(call final_file,sgu_top,def)
+	@mkdir -p $(BUILD)/hold_fault
+	@if python3 scripts/hold_budget.py $< $< $(HOLD_BUDGETS) > $(BUILD)/hold_fault/check.log 2>&1; then \
+	  echo "the hold budget passed a slice with the top's hold cells"; exit 1; fi
+	grep -q "HOLD BUDGET FAILED" $(BUILD)/hold_fault/check.log
+	@echo "the hold budget rejects a slice over its share"

@@ -159,6 +159,14 @@ set_input_delay  {*}$outside -min 0   [get_ports head_credit*]
 set_input_delay  {*}$outside -max $config_budget $config_inputs
 set_input_delay  {*}$outside -min 0   $config_inputs
 
+# The fields change only when the top takes a descriptor, while the slice is
+# idle, and no register loads a value derived from them at the next edge
+# (assertions a_index_base_settled and a_value_base_settled, which every
+# bench run checks), so their paths have two core cycles.
+set_multicycle_path -setup 2 -from $config_inputs
+# The hold check stays at the launch edge.
+set_multicycle_path -hold  1 -from $config_inputs
+
 # ---- Reset and status -------------------------------------------------------
 set_input_delay  {*}$outside -max $reset_budget [get_ports rst_n]
 set_input_delay  {*}$outside -min 0   [get_ports rst_n]

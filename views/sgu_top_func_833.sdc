@@ -71,6 +71,16 @@ set_max_delay [expr {2 * $::core_period}] -ignore_clock_latency -from [get_ports
 # An asynchronous reset has no hold relation with either clock.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
+# ---- Descriptor fields ------------------------------------------------------
+# The slices' cfg_ pins are driven only by the descriptor field registers,
+# which load when a descriptor is taken while every slice is idle. No slice
+# register loads a value derived from them at the next edge (assertions
+# a_index_base_settled and a_value_base_settled in the slice, which every
+# bench run checks), so the paths through those pins have two core cycles.
+set_multicycle_path -setup 2 -through [get_pins u_slice*/cfg_*]
+# The hold check stays at the launch edge.
+set_multicycle_path -hold  1 -through [get_pins u_slice*/cfg_*]
+
 # ---- Port budgets -----------------------------------------------------------
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

@@ -1,0 +1,123 @@
+# ==============================================================================
+# coupling_rules.tcl
+# Spacing rules on long nets of near-critical paths
+# ==============================================================================
+
+# The router's coupled reading of release 1.2 found its victims on long
+# nets (35 to 110 um, 30 to 60% of their capacitance coupled) of paths near
+# their bound in plain timing. Each net over the span limit on a path
+# within the setup or hold limit gets a rule of twice the least spacing on
+# the signal layers, so that the next track beside it stays free. The nets
+# are chosen by plain timing on the global routes, never under the router's
+# coupling aim. A rule on every net over 30 um (1,136 nets in the slice)
+# made the slice's coupled setup 42 ps worse, so the rules stay on the
+# nets that timing names.
+
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] placed x y
+    if {$placed} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] placed x y
+    if {$placed} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units)}
+}
+
+# Signal nets on the worst path of every endpoint within the limit
+proc path_nets {side corner limit} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set ends [find_timing_paths -path_delay $side -corner $corner -group_path_count 500000 \
+              -endpoint_path_count 1 -slack_max $limit]
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" && ![get_property $pin is_port]} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      set db_net [$block findNet [get_full_name $net]]
+      if {$db_net ne "NULL" && [$db_net getSigType] eq "SIGNAL"} {
+        dict set nets [$db_net getName] $db_net
+      }
+    }
+  }
+  list [llength $ends] $nets
+}
+
+# Routed length of each named net in microns, from its drawn wires
+proc routed_lengths {names} {
+  set lengths [dict create]
+  if {![llength $names]} {
+    return $lengths
+  }
+  set file [file join $::build_dir routed_lengths.txt]
+  report_wire_length -net $names -detailed_route -file $file
+  set stream [open $file]
+  foreach line [split [read $stream] \n] {
+    lassign [regexp -inline -all {\S+} $line] kind name length
+    if {$kind eq "drt:" && [string is double -strict $length]} {
+      dict set lengths $name $length
+    }
+  }
+  close $stream
+  file delete $file
+  return $lengths
+}
+
+# Rules the victims of the given kinds (setup, hold) and returns their
+# names. The parasitics must stand when it is called. On a routed design a
+# net is measured by its drawn wire as well, since a detour makes a net with
+# a short span long.
+proc rule_victims {kinds {measure span}} {
+  global victim_layers victim_setup_slack victim_hold_slack victim_span
+  set block [ord::get_db_block]
+  if {[$block findNonDefaultRule victim_spacing] eq "NULL"} {
+    create_ndr -name victim_spacing -spacing [list $victim_layers *2]
+  }
+  set limits [dict create setup [list max SS $victim_setup_slack] hold [list min FF $victim_hold_slack]]
+  set ruled {}
+  foreach kind $kinds {
+    lassign [dict get $limits $kind] side corner limit
+    lassign [path_nets $side $corner $limit] ends nets
+    set lengths [expr {$measure eq "routed" ? [routed_lengths [dict keys $nets]] : {}}]
+    set count 0
+    dict for {name net} $nets {
+      set length [net_span $net]
+      if {[dict exists $lengths $name]} {
+        set length [expr {max($length, [dict get $lengths $name])}]
+      }
+      if {$name in $ruled || $length <= $victim_span} {
+        continue
+      }
+      set rule [$net getNonDefaultRule]
+      if {$rule ne "NULL" && [$rule getName] eq "victim_spacing"} {
+        continue
+      }
+      assign_ndr -ndr victim_spacing -net $name
+      lappend ruled $name
+      incr count
+    }
+    puts [format "coupling rules: %s, %d ends within %s ps, %d nets over %.0f um ruled" \
+      $kind $ends $limit $count $victim_span]
+  }
+  return $ruled
+}
