@@ -233,7 +233,10 @@ proc routed_layers {name} {
 proc victim_of {end} {
   set best {}
   foreach point [get_property $end points] {
-    set pin [get_property $point pin]
+    # A point of a path through a timing view's arc may carry no pin.
+    if {[catch {get_property $point pin} pin]} {
+      continue
+    }
     if {[get_property $pin direction] ne "output" && ![get_property $pin is_port]} {
       continue
     }
