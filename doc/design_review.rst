@@ -498,6 +498,72 @@ same form.
      - None: every endpoint is counted once, and the run records name those
        classes.
      - Listed; not covered by an own check
+   * - L35
+     - The scan reorder walked each chain through buffers alone. At 833 ps
+       the setup repair before the tree split 11 top and some slice scan
+       hops with a pair of inverters, so the walk stopped there and 2,312
+       of the top's flops kept their stitch order, where neighbours
+       alternate between clock leaves. Those hops carried 1,088 of the
+       1,118 hop hold cells of review L32; the length check compared two
+       walks cut at the same flop and passed.
+     - serious
+     - The walk follows scan inputs through inverters, stops the stage on
+       one behind an odd number of them, and stops the stage when a walk
+       ends short of its chain's scan output. Top hold cells 2,085 to
+       1,398, slice 967 to 749, unit 5,953 to 4,394 (run 29).
+     - Runs 24 and 29; ``make hold-budget``
+   * - L36
+     - The tree builder keeps 50 ps of the top's skew limit (35 ps of the
+       slice's) back for legalizing and routing, so the limits of 40 and
+       30 ps bounded nothing, and the strip's tree had 92 ps of skew on
+       purpose.
+     - moderate
+     - Limits of 60 ps at the top and 45 ps in the slice, which leave each
+       tree 10 ps of its own: no skew on purpose is spent, and flat skew
+       at SS fell from 99.9 to 80.7 ps.
+     - Runs 22 and 29, flat timing
+   * - L37
+     - The bounded clk/pclk crossing from ``u_apb_regs`` to
+       ``u_core_regs.error_q`` passed a gate at the middle of the die that
+       also gathers the four slices' status, so the bounded wire ran there
+       and back.
+     - moderate
+     - The registers of both ends of every crossing and the logic between
+       them are placed in a region by the APB pins
+       (``flow/crossing_region.tcl``).
+     - Class ``apb_crossing`` (run 29)
+   * - L38
+     - A spacing rule on every slice net over 30 um made the slice's coupled
+       setup 33 ps worse and its plain setup at 833 ps 8 ps worse.
+     - minor
+     - Not kept: the rules stay on the nets of near-critical paths.
+     - Run 23
+   * - L39
+     - A small driver on a long unbuffered net loses 100 to 290 ps to
+       coupling in the router's estimate (an INVx1 chain on the dealer's
+       outputs, a flop driving 67 um to an index-port buffer).
+     - moderate
+     - A repeater on every slice wire over 40 um. At the top a 60 um limit
+       made the estimate worse and is not used; the top's worst coupled
+       paths stay open (README).
+     - Runs 24 and 29
+   * - L40
+     - In the flat design the port budgets count from a mean clock arrival
+       that takes in the slices, so the top's row-pointer valid read
+       -2.2 ps at 833 ps once the tree spent no skew on purpose.
+     - minor
+     - The top repairs setup 15 ps past zero.
+     - Flat reading of run 25
+   * - L41
+     - The top's coupled hold victims are detours (``lane_ready[5]`` runs
+       62 um between pins a few microns apart), which a rule chosen by span
+       misses.
+     - minor
+     - None kept: at the top's ECO the hold nets are measured by their
+       drawn wires, but they lie up to 37 ps inside the hold bound, and
+       wider limits broke the route (run 30) or setup (run 31). Listed in
+       the README.
+     - Runs 27 to 31, not cured
 
 3. Review of the 1.2 GHz grade plan
 ===================================
@@ -606,3 +672,61 @@ slice  29      value buffer set logic of the group write    caught by bench run 
 slice  91      index buffer fetch load                      an extra fetch whose data is unused
 slice  99      clock-gate reset of an index record          as top 95
 =====  ======  ===========================================  =====================================================
+
+5. Review of the crosstalk closure plan
+=======================================
+
+The plan for the crosstalk closure (architecture, section 11) was reviewed
+before the work began, and the plan was changed (findings X1 to X5). The
+last column names the run that covers each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - X1
+     - The router's noise cures and a repair under the coupling aim act on
+       the whole design: release 1.0's top took 4,863 buffers with the
+       cures on, over the 25,000 cell bar.
+     - serious
+     - The cures stay off and the aim is set only in
+       ``tools/crosstalk.tcl``, to read. Each cure is a scripted edit: the
+       multicycle path, the crossing region, spacing rules on nets chosen
+       by plain timing, slice repeaters by length, the clock trunk rule.
+     - Runs 20 to 31 (added cells were not counted by cure)
+   * - X2
+     - The hold cures did not fit the hold-cell bar: 5,953 of 6,300 used.
+     - serious
+     - The scan reorder fault (L35) was mended first, which freed about
+       1,560 cells, and each level has a budget (slice 1,000 counted four
+       times, top 2,300). Spacing came before delay cells.
+     - ``make hold-budget`` (run 29)
+   * - X3
+     - Each level's reading could pass while the whole path fails.
+     - moderate
+     - The flat reading times the four routed slices with both levels'
+       couplings, and reports the top's time at every slice pin group
+       against the grade's budget. It leaves out coupling between the
+       levels, and no top wire runs on M7 over a slice.
+     - ``make crosstalk`` flat readings (runs 20, 29)
+   * - X4
+     - The shift reading could not fail for registers behind clock gates.
+     - moderate
+     - The router carries the clock through gates held open by
+       ``scan_en``, and every register clock pin without an arrival is
+       counted; any makes the reading fail. The count is 0 at every level,
+       and 3,687 with every gate stopped (``make crosstalk-fault``).
+     - Runs 20 and 29
+   * - X5
+     - The skew bar had no cure that acts on it.
+     - moderate
+     - The skew limits are set above the tree builder's reserve (L36), and
+       skew and insertion are read with coupling too. Coupling moves no
+       clock arrival in the estimate.
+     - Flat skew of runs 22 to 29
+

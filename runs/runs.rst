@@ -45,6 +45,10 @@ Run    Level        Stage          WNS (ps)   TNS (ps)  Hold    Overflow    DRC 
 17     both         classes, 833   -43.5      -2,152    n/a     n/a         n/a  release 1.1 timed at 833 ps
 18     both         sign-off       +19.4      0         +5.8    0           0    flow at 833 ps, 4 runs PASS
 19     both         release        +19.4      0         +5.8    0           0    clean checkout, 4 runs PASS, 1.2
+20     both         coupled read   -27.7      -72.1     -19.9   n/a         n/a  release 1.2 by class, both grades
+21-31  both         trial builds   +3.9       0         -13.3   0           0    coupled 909 ps slice; top -65.3
+29     sgu_slice    sign-off       +97.6      0         +8.1    0           0    all pass but rebuilt, record
+29     sgu_top      sign-off       n/a        n/a       n/a     0           0    26 checks pass, run unfinished
 =====  ===========  =============  =========  ========  ======  ==========  ===  ==================================
 
 Runs 03 and 04 are trials that were not kept. Their records give the
@@ -65,7 +69,10 @@ slice's setup and hold. Run 17 timed release 1.1's layout at 833 ps by path
 class; its row gives the slice's worst class. Run 18 built the layout with
 the flow at 833 ps and signed it off at 909 and 833 ps at both levels, and
 run 19 is release 1.2, built and judged as run 16 was at both grades; their
-rows give the slice's setup at 833 ps and its hold.
+rows give the slice's setup at 833 ps and its hold. Run 20 read release
+1.2 with the router's coupled estimate by class, and runs 21 to 31 are the
+crosstalk trials; their row gives the slice's coupled setup and hold at
+909 ps (run 29), and run 29's rows its sign-off at 909 ps.
 
 2. Releases
 ===========

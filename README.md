@@ -33,6 +33,21 @@ commit in the release table of `runs/runs.rst`, and the repository holds no
 tags. The RTL is frozen at commit `e4b764c`, which release 1.2 keeps. The
 project's pending list is empty: neither grade has an open sign-off item.
 
+The flow at the head of the repository goes on from release 1.2 with the
+crosstalk work (runs 20 to 31 in `runs/`): the descriptor fields on a
+two-cycle path proved by assertions in the slice, a region for the clock
+crossings, spacing rules on the long nets of near-critical paths, repeaters
+on slice wires over 40 um, a clock trunk rule, skew limits above the tree
+builder's reserve and a mended scan reorder. Its layout (run 29) is **not a
+release** and not signed off at the head: its slice sign-off passes every
+check but the committed figures at both grades, and its top sign-off at
+909 ps passed 26 checks before it was stopped; the top at 833 ps, `make
+signoff` and the `--record` figures were not run (the two rows of
+`signoff/pending`). Its coupled estimate is better than release 1.2's in
+setup at every level and grade, but worse in hold at the top (-29.3 against
+-26.4 ps) and flat (-23.6 against -20.5 ps), so release 1.2 stays current.
+The figures below are release 1.2's.
+
 ## Targets
 
 The figures come from run 18 in `runs/`, the build of the flow of commit
@@ -74,23 +89,24 @@ it. Where a figure differs by grade, the 909 ps figure comes first.
 
 These stay open, each with its reason in the design review or the run record.
 
-- The router's coupling-aware estimate at 833 ps, with its noise cures off
-  as required, reads negative slack at both levels (review L30): the slice
-  -109.7 ps setup (`u_expansion.head_q[42]` to a tracker entry's clock
-  gate) and -19.9 ps hold (`u_value_return.return_data_q[64]` into a value
-  register file); the top -208.1 ps setup (`u_desc_intake.index_base_q[32]`
-  to the slice's descriptor pins), -173.1 ps on the bounded crossing from
-  `u_apb_regs.request_select_q[2]` to `u_core_regs.error_q[3]`, and
-  -23.7 ps hold (`lane_ready[6]` to `u_core_regs.transfer_q[6]`).
-  Without coupling the same estimate reads +8.1 / +6.0 ps and +22.4 /
-  +9.6 ps. This is the router's estimate, not the sign-off, which has no
-  noise check.
+- The router's coupling-aware estimate (noise cures off, as required) reads
+  negative slack at both levels. Release 1.2 at 909 / 833 ps, setup: slice
+  -27.7 / -109.7 ps, top -121.5 / -208.1 ps, flat -118.1 / -209.8 ps; hold
+  -19.9, -26.4 and -20.5 ps (run 20). The head's flow (run 29): slice
+  +3.9 / -76.5 ps, top -65.3 / -156.1 ps, flat -47.0 / -141.2 ps; hold
+  -13.3, -29.3 and -23.6 ps. The top's worst paths are single long nets
+  driven by small cells (the dealer's outputs, the slice pins to the
+  lanes), and its coupled hold victims are detours near `lane_ready`; the
+  cures tried on them are in run 21's record (review L38 to L41). This is
+  the router's estimate, not the sign-off, which has no noise check.
 - Two targets are met by a thin margin on this layout (review L31): the flat
   skew at SS is 99.9 ps against 100 ps, and the slice's hold at FF 5.8 ps
   against +5 ps.
-- The unit's hold buffers rose from 4,660 to 5,953, most of it in the top's
-  scan inputs (76 to 1,130), on its own flop-to-flop shift hops (1,118
-  against 67); the cause was not isolated further (review L32).
+- The unit's hold buffers rose from 4,660 to 5,953 in release 1.2, on the
+  top's flop-to-flop shift hops (1,118 against 67). The cause was a scan
+  reorder that stopped at the repair's inverter pairs (review L35); the
+  head's flow mends it (4,394 hold cells in run 29), but release 1.2 keeps
+  the old count.
 - The drop was read on the final layouts only, not at placement; it stays
   inside its shares at 833 ps (0.78% and 1.58%).
 - The slice's maximum memory-port input delay stays 385 ps, 2 ps under the
