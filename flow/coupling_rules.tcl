@@ -121,3 +121,88 @@ proc rule_victims {kinds {measure span}} {
   }
   return $ruled
 }
+
+# ---- Named hold classes ------------------------------------------------------
+
+# The coupled reading of the top names hold classes whose victims lie on
+# paths with up to 45 ps of plain hold slack, beyond the general limit:
+# lane_ready into the core registers' transfer counts, which the crossing
+# region draws 60 to 110 um from the lanes, and the row-pointer buffer's
+# macro inputs, whose address and data bits run side by side on M5. Every
+# net of such a path within the class limit and over the class span gets
+# the spacing rule, measured by its drawn wire.
+proc class_endpoints {} {
+  global victim_hold_classes
+  set pins {}
+  foreach pattern $victim_hold_classes {
+    set found [get_pins -quiet $pattern]
+    if {![llength $found]} {
+      error "hold class $pattern names no pin"
+    }
+    lappend pins {*}$found
+  }
+  return $pins
+}
+
+proc rule_class_victims {} {
+  global victim_class_hold_slack victim_class_span
+  set block [ord::get_db_block]
+  if {[$block findNonDefaultRule victim_spacing] eq "NULL"} {
+    global victim_layers
+    create_ndr -name victim_spacing -spacing [list $victim_layers *2]
+  }
+  set ends [find_timing_paths -path_delay min -corner FF -to [class_endpoints] \
+              -group_path_count 100000 -endpoint_path_count 1 -slack_max $victim_class_hold_slack]
+  set nets [dict create]
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" && ![get_property $pin is_port]} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      set db_net [$block findNet [get_full_name $net]]
+      if {$db_net ne "NULL" && [$db_net getSigType] eq "SIGNAL"} {
+        dict set nets [$db_net getName] $db_net
+      }
+    }
+  }
+  set lengths [routed_lengths [dict keys $nets]]
+  set ruled {}
+  dict for {name net} $nets {
+    set length [net_span $net]
+    if {[dict exists $lengths $name]} {
+      set length [expr {max($length, [dict get $lengths $name])}]
+    }
+    if {$length <= $victim_class_span} {
+      continue
+    }
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "victim_spacing"} {
+      continue
+    }
+    assign_ndr -ndr victim_spacing -net $name
+    lappend ruled $name
+  }
+  puts [format "coupling rules: hold classes, %d ends within %s ps, %d nets over %.0f um ruled" \
+    [llength $ends] $victim_class_hold_slack [llength $ruled] $victim_class_span]
+  return $ruled
+}
+
+# The clock pins of the class endpoints' registers and macros, on which the
+# ECO sets a hold uncertainty while it pads the class alone.
+proc class_clock_pins {} {
+  set pins {}
+  foreach pin [class_endpoints] {
+    set cell [get_cells -of_objects $pin]
+    foreach clock_pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $clock_pin is_clock]} {
+        lappend pins $clock_pin
+      }
+    }
+  }
+  lsort -unique $pins
+}

@@ -166,6 +166,18 @@ set victim_setup_slack 100
 set victim_hold_slack  20
 set victim_span        20.0
 
+# Hold classes that the coupled reading of run 29 names (coupling_rules.tcl):
+# lane_ready into the transfer counts, and the row-pointer buffer's macro
+# inputs, whose coupled hold fell 45 to 70 ps short of their plain hold.
+# Their paths within 50 ps of plain hold get the rule on nets over 10 um.
+# The rules alone left the classes' worst coupled hold where it was (run
+# 33), so the ECO then pads them to a plain hold of 50 ps: the clock's 8 ps
+# of hold uncertainty and 43 ps on their clock pins, and the repair's 7 ps.
+set victim_hold_classes {u_core_regs.transfer_q*/D u_rowptr_buffer.u_*_bank.u_macro/*}
+set victim_class_hold_slack 50
+set victim_class_span       10.0
+set class_hold_uncertainty  51
+
 set fill_cells        {}
 foreach vt {R L SL} {
   lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
