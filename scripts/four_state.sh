@@ -61,7 +61,7 @@ fi
 log=$out/sim.log
 status=0
 $simulator --cells --threads "${SIM_THREADS:-4}" "$out/files.f" sgu_four_state_tb "$log" || status=$?
-grep '^FOUR-STATE' "$log" || true
+grep -E '^(FOUR-STATE|ERROR:)' "$log" || true
 
 # ---- Verdict ----------------------------------------------------------------
 if [ "$mode" = fault ]; then
