@@ -11,6 +11,8 @@ set block_masters {}
 set utilization    0.54
 set aspect_ratio   1.5
 set core_margin    1.08
+# Core of release 1.0's outline of 74.304 x 110.16 um (core_size below)
+set core_fixed     {72.144 108.0}
 set track_grid     {0.432 2.16}
 set macro_halo     {2.16 1.08}
 set row_min_width  14.0
@@ -176,7 +178,23 @@ proc core_size {} {
     puts [format "core sizing: height raised from %.1f um to the macro column's %.1f um" $height $column]
     set height $column
   }
-  return [list [expr {$core_area / $height}] $height]
+  set width [expr {$core_area / $height}]
+
+  # The outline is a hand-off view and stays release 1.0's: the core derived
+  # from the netlist only has to fit inside it. The multicycle descriptor
+  # fields took 138 cells out of the netlist, which made the derived core a
+  # track narrower and with it the slice and the top.
+  global core_fixed
+  if {[info exists core_fixed]} {
+    lassign $core_fixed fixed_width fixed_height
+    puts [format "core sizing: derived %.3f x %.3f um, held at %.3f x %.3f um" \
+            $width $height $fixed_width $fixed_height]
+    if {$width > $fixed_width + 1e-6 || $height > $fixed_height + 1e-6} {
+      error "core sizing: the derived core does not fit the held outline"
+    }
+    return $core_fixed
+  }
+  return [list $width $height]
 }
 
 # Macro corners are put on the M4 track pitch (0.048 um), so that the pins
