@@ -141,9 +141,10 @@ macro-table-fault: $(call final_file,sgu_top,def) $(call final_file,sgu_slice,de
 	@grep 'withdrawn shape fakeram_512x64' $(dir $(MACRO_FAULT_DEF))/check.log
 	@echo "the macro table rejects a withdrawn shape"
 
-# ---- Pins against release 1.0 -----------------------------------------------
-# The abstracts are hand-off views, so every signal pin must keep the shape
-# and place that release 1.0 gave it.
+# ---- Outline and pins against release 1.0 -----------------------------------
+# The abstracts are hand-off views, so each keeps the outline, and every
+# signal pin the shape and place, that release 1.0 gave it. The outline was
+# added after run 34, whose abstracts were a track narrower and fail it.
 
 .PHONY: pin-check pin-check-fault
 

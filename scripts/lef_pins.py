@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # =============================================================================
 # lef_pins.py
-# Signal pin shapes of an abstract, or their comparison
+# Outline and signal pin shapes of an abstract, or their comparison
 # =============================================================================
 
 import re
@@ -16,7 +16,11 @@ def pin_shapes(path):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "PIN":
+            if words[0] == "SIZE" and name is None and len(words) >= 4:
+                # The outline counts as a shape, so that a narrower or
+                # wider abstract fails as a moved pin does.
+                shapes.append(f"SIZE {float(words[1]):.3f} {float(words[3]):.3f}")
+            elif words[0] == "PIN":
                 name, layer = words[1], None
             elif words[0] == "END" and len(words) > 1 and words[1] == name:
                 name = None
