@@ -213,34 +213,35 @@ if {$total == 0 && !$rebuild} {
     violations ruled
   }
 
-  # Named hold classes (coupling_rules.tcl): their nets get the spacing
-  # rule first, and the sign-off's hold is read again on the new wires.
-  # Then the class alone is padded to a larger plain hold margin, by a hold
-  # uncertainty on its registers' clock pins that lasts only for this
-  # repair.
-  if {[info exists victim_hold_classes] && [llength $victim_hold_classes]} {
-    set ::rerouted [rule_class_victims]
-    if {[llength $::rerouted]} {
-      set standing [cell_places]
-      set wired    [net_pins]
-      global_route -start_incremental
-      route_changes classes $standing $wired
-      set ::rerouted {}
-      extract classes
-      violations classes
-    }
-    if {[info exists class_hold_uncertainty]} {
-      set clock_pins [class_clock_pins]
-      set_clock_uncertainty -hold $class_hold_uncertainty $clock_pins
-      set standing [cell_places]
-      set wired    [net_pins]
-      global_route -start_incremental
-      repair_hold
-      unset_clock_uncertainty -hold $clock_pins
-      route_changes padded $standing $wired
-      extract padded
-      violations padded
-    }
+}
+
+# Named hold classes (coupling_rules.tcl): their nets get the spacing
+# rule first, and the sign-off's hold is read again on the new wires.
+# Then the class alone is padded to a larger plain hold margin, by a hold
+# uncertainty on its registers' clock pins that lasts only for this
+# repair.
+if {[info exists victim_hold_classes] && [llength $victim_hold_classes]} {
+  set ::rerouted [rule_class_victims]
+  if {[llength $::rerouted]} {
+    set standing [cell_places]
+    set wired    [net_pins]
+    global_route -start_incremental
+    route_changes classes $standing $wired
+    set ::rerouted {}
+    extract classes
+    violations classes
+  }
+  if {[info exists class_hold_uncertainty]} {
+    set clock_pins [class_clock_pins]
+    set_clock_uncertainty -hold $class_hold_uncertainty $clock_pins
+    set standing [cell_places]
+    set wired    [net_pins]
+    global_route -start_incremental
+    repair_hold
+    unset_clock_uncertainty -hold $clock_pins
+    route_changes padded $standing $wired
+    extract padded
+    violations padded
   }
 }
 

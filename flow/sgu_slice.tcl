@@ -129,6 +129,20 @@ set victim_setup_slack 100
 set victim_hold_slack  20
 set victim_span        20.0
 
+# Hold class that the coupled reading of run 35 names (coupling_rules.tcl):
+# the value buffer's register-file inputs, into which the return data, the
+# drain's read enables and the tracker's write enables fell 35 to 45 ps
+# short of their plain hold with coupling (-24.9 ps worst). Their paths
+# within 40 ps of plain hold get the rule on nets over 10 um, and the ECO
+# pads them to a plain hold of 40 ps: the clock's 8 ps of hold uncertainty
+# and 35 ps on the macros' clock pins, less the repair's 5 ps margin. The
+# 40 ps, less than the top's 50 ps, keep the slice within its 1,000 hold
+# cells (976 in run 37).
+set victim_hold_classes {u_value_buffer.u_*.u_macro/*}
+set victim_class_hold_slack 40
+set victim_class_span       10.0
+set class_hold_uncertainty  43
+
 # Each threshold flavour has its own implant, so the gaps beside it take fill
 # of the same flavour. Fill goes in after routing, so plain fillers are used
 # and no decap cell whose metal could come too near the wires.
