@@ -198,21 +198,24 @@ if {$total == 0 && !$rebuild} {
   route_changes repair $standing $wired
   extract repaired
   violations repaired
+}
 
-  # The hold victims of coupling are nets near the hold bound that the
-  # router drew long, often as detours, so they are found on the drawn
-  # wires, given their spacing rules and routed again.
-  set ::rerouted [rule_victims {hold} routed]
-  if {[llength $::rerouted]} {
-    set standing [cell_places]
-    set wired    [net_pins]
-    global_route -start_incremental
-    route_changes ruled $standing $wired
-    set ::rerouted {}
-    extract ruled
-    violations ruled
-  }
-
+# The hold victims of coupling are nets near the hold bound that the
+# router drew long, often as detours, so they are found on the drawn
+# wires, given their spacing rules and routed again. A level that names
+# setup in eco_rule_kinds has its setup victims found again the same way,
+# since the nets that the repairs after global routing add or lengthen were
+# never measured.
+set kinds [expr {[info exists eco_rule_kinds] ? $eco_rule_kinds : {hold}}]
+set ::rerouted [rule_victims $kinds routed]
+if {[llength $::rerouted]} {
+  set standing [cell_places]
+  set wired    [net_pins]
+  global_route -start_incremental
+  route_changes ruled $standing $wired
+  set ::rerouted {}
+  extract ruled
+  violations ruled
 }
 
 # Named hold classes (coupling_rules.tcl): their nets get the spacing

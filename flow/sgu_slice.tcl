@@ -138,6 +138,13 @@ set victim_span        20.0
 # and 35 ps on the macros' clock pins, less the repair's 5 ps margin. The
 # 40 ps, less than the top's 50 ps, keep the slice within its 1,000 hold
 # cells (976 in run 37).
+# The coupled reading of run 37 at 833 ps put the slice's worst setup
+# victims on nets over 20 um without the rule (net5343 at 60.9 um, 52% of
+# its capacitance coupled; net5423 at 83.8 um; net4521 at 48.9 um), nets of
+# the repairs after global routing that the route stage never measured. The
+# ECO measures the setup paths again on the drawn wires.
+set eco_rule_kinds {setup hold}
+
 set victim_hold_classes {u_value_buffer.u_*.u_macro/*}
 set victim_class_hold_slack 40
 set victim_class_span       10.0
