@@ -555,15 +555,71 @@ same form.
      - The top repairs setup 15 ps past zero.
      - Flat reading of run 25
    * - L41
-     - The top's coupled hold victims are detours (``lane_ready[5]`` runs
-       62 um between pins a few microns apart), which a rule chosen by span
-       misses.
+     - The top's coupled hold victims lay on paths with up to 45 ps of plain
+       hold, beyond the rules' 20 ps limit: ``lane_ready`` into the
+       transfer counts, whose crossing region puts them 40 to 114 um from
+       the lanes (not detours, as first read), and the row-pointer RAMs'
+       address bits, which run side by side on M5.
+     - moderate
+     - The ECO names the two classes: nets over 10 um of their paths within
+       50 ps get the spacing rule (50 nets), and the classes alone are then
+       padded to 50 ps of plain hold (298 delay cells). Coupled hold at the
+       top -29.3 to -9.8 ps, flat -23.6 to -14.2 ps (run 32). Wider general
+       limits broke the route (run 30) or setup (run 31).
+     - Runs 27 to 33, ``make crosstalk``
+   * - L42
+     - The spacing rules alone lowered the victims' coupled share (60% to
+       21%, 49% to 23%) but left the classes' worst coupled hold where it
+       was; the padding that cured it slows the row-pointer RAMs' address
+       paths, which now fail with coupling at SS (-70.6 ps at 909 ps).
      - minor
-     - None kept: at the top's ECO the hold nets are measured by their
-       drawn wires, but they lie up to 37 ps inside the hold bound, and
-       wider limits broke the route (run 30) or setup (run 31). Listed in
-       the README.
-     - Runs 27 to 31, not cured
+     - None: the top's coupled setup stays 50.9 ps better than release
+       1.2's, and its plain setup is positive. Listed in the README with the
+       coupled bars.
+     - Runs 32 and 33
+   * - L43
+     - The slice's core was sized from the netlist, so the 138 cells that
+       the descriptor multicycle path took out made the slice a track
+       narrower (73.872 um) and the top 1.728 um narrower. The pin check
+       compares pins only, and no pin stands on an east edge, so it passed.
+     - serious
+     - The slice's core is held at release 1.0's 72.144 x 108.0 um and the
+       floorplan stage stops if the derived core does not fit. The pin
+       check now compares each abstract's outline with release 1.0's too,
+       and was seen to fail on run 34's abstracts.
+     - Run 34 (found), run 35, ``make pin-check``
+   * - L44
+     - With the outline held, the slice's coupled hold fell to -24.9 ps
+       (release 1.2: -19.9 ps), on the value buffer's register-file inputs:
+       return data, read and write enables 35 to 45 ps short of their plain
+       hold with coupling.
+     - moderate
+     - The slice names the class as the top does: rule on nets over 10 um
+       of its paths within 40 ps (176 nets), padding to 40 ps of plain hold
+       (143 hold buffers in run 38). Slice coupled hold -13.6 ps, within
+       1,000 hold cells (962).
+     - Runs 35, 37 and 38, ``make crosstalk``, ``make hold-budget``
+   * - L45
+     - The route stage chooses its ruled nets on the global routes; the
+       nets that later repairs add or draw long are never measured, and
+       several of the slice's worst setup victims at 833 ps were such nets
+       (``net5343``, 60.9 um, 52% coupled).
+     - moderate
+     - The ECO measures the slice's setup paths again on the drawn wires
+       and rules what it finds (27 nets). Slice coupled setup at 833 ps
+       -121.1 to -111.0 ps, top -196.1 to -139.7 ps (run 38).
+     - Runs 37 and 38
+   * - L46
+     - The slice's coupled setup is held by four classes within 6 ps of
+       each other at 833 ps, and each routing change moves one of them by
+       10 to 30 ps. Its worst path (slot pointer into the drain) has no
+       single victim but weak stages on loaded nets.
+     - serious
+     - Not cured. Run 38 misses release 1.2's slice reading by 1.2 ps at
+       909 ps and 1.3 ps at 833 ps, so no release 1.3 is made and release
+       1.2 stays current. Sizing of the class's weak stages is the next
+       attempt. Listed in the README.
+     - Runs 35 to 38, not cured
 
 3. Review of the 1.2 GHz grade plan
 ===================================
@@ -698,14 +754,20 @@ last column names the run that covers each finding.
        ``tools/crosstalk.tcl``, to read. Each cure is a scripted edit: the
        multicycle path, the crossing region, spacing rules on nets chosen
        by plain timing, slice repeaters by length, the clock trunk rule.
-     - Runs 20 to 31 (added cells were not counted by cure)
+     - Runs 20 to 38. Added cells by cure in run 32: slice repeaters by
+       length 689 a slice, the top's class padding 298; the multicycle
+       path, the region and the rules add none (rules on 152 slice nets
+       and 293 top nets). In run 38: class padding 143 a slice and 339 at
+       the top; rules on 370 slice nets and 258 top nets. The repeaters of
+       run 38 were not counted.
    * - X2
      - The hold cures did not fit the hold-cell bar: 5,953 of 6,300 used.
      - serious
      - The scan reorder fault (L35) was mended first, which freed about
        1,560 cells, and each level has a budget (slice 1,000 counted four
        times, top 2,300). Spacing came before delay cells.
-     - ``make hold-budget`` (run 29)
+     - ``make hold-budget`` (runs 29 and 32: slice 749, top 1,696, unit
+       4,692; run 38: slice 962, top 1,778, unit 5,626)
    * - X3
      - Each level's reading could pass while the whole path fails.
      - moderate

@@ -414,6 +414,38 @@ South   ``idx_*`` and ``val_*`` of each slice, under that slice         1,288
 The 536 lane pins in the middle half (165 um) and the 261 descriptor and
 row-pointer pins in the west quarter both have a pitch of about 0.3 um.
 
+6.3 Routing rules and regions
+-----------------------------
+
+The flow at the head of the repository adds rules and one region for
+crosstalk to release 1.2's, each on cells or nets that the router's coupled
+reading named (run records 20 to 38). They are not part of a release yet.
+The router's noise cures stay off, and no repair runs under its coupling
+aim.
+
+- Crossing region (top): the registers of both ends of every clk/pclk
+  crossing and the logic between them stand in a region of 25.0 um from the
+  core's west edge, spanning the APB pins in y with 2 um above and below
+  (36 core registers, 250 cells). The bound of one core cycle is unchanged.
+- Spacing rule ``victim_spacing``: twice the least spacing on M2 to M6 in
+  the slice and M2 to M7 at the top, on every net over 20 um of span on a
+  path within 100 ps of setup at SS or 20 ps of hold at FF, chosen on the
+  global routes after their repair; the ECO measures the hold nets again
+  by their drawn wires, and in the slice the setup nets too. A rule on
+  every long net made the slice slower and is not used.
+- Named hold classes: at the top ``lane_ready`` into the transfer counts
+  and the row-pointer RAMs' inputs, in the slice the value buffer's
+  register-file inputs. Nets over 10 um of their paths within 50 ps (top)
+  or 40 ps (slice) of hold get the spacing rule, and the ECO pads the
+  classes to that plain hold.
+- Slice repeaters: no slice wire runs over 40 um unbuffered. The top has no
+  length limit, since one of 60 um made its coupled setup worse.
+- Clock: the clock port's net and the trunk's nets at twice the width and
+  spacing, and the upper half of each tree's levels at twice the spacing.
+  The router has no shielding command, so no net is shielded.
+
+In run 38 the rules cover 370 slice nets and 258 top nets.
+
 7. Power
 ========
 

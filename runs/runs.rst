@@ -49,6 +49,13 @@ Run    Level        Stage          WNS (ps)   TNS (ps)  Hold    Overflow    DRC 
 21-31  both         trial builds   +3.9       0         -13.3   0           0    coupled 909 ps slice; top -65.3
 29     sgu_slice    sign-off       +97.6      0         +8.1    0           0    all pass but rebuilt, record
 29     sgu_top      sign-off       n/a        n/a       n/a     0           0    26 checks pass, run unfinished
+32-33  both         coupled read   +3.9       n/a       -13.3   n/a         n/a  top hold classes; top hold -9.8
+34     both         sign-off       +97.6      0         +8.1    0           0    all pass; outline a track narrow
+35     both         coupled read   -10.7      n/a       -24.9   n/a         n/a  outline held; slice hold worse
+37     both         coupled read   -25.4      n/a       -12.8   n/a         n/a  slice hold class; 833: -121.1
+38     both         coupled read   -28.9      n/a       -13.6   n/a         n/a  ECO setup rules; 833: -111.0
+38     sgu_slice    sign-off       +107.7     0         +8.5    0           0    all pass but record, not a release
+38     sgu_top      sign-off       +99.4      0         +10.9   0           0    all pass but record and levels
 =====  ===========  =============  =========  ========  ======  ==========  ===  ==================================
 
 Runs 03 and 04 are trials that were not kept. Their records give the
@@ -72,7 +79,12 @@ run 19 is release 1.2, built and judged as run 16 was at both grades; their
 rows give the slice's setup at 833 ps and its hold. Run 20 read release
 1.2 with the router's coupled estimate by class, and runs 21 to 31 are the
 crosstalk trials; their row gives the slice's coupled setup and hold at
-909 ps (run 29), and run 29's rows its sign-off at 909 ps.
+909 ps (run 29), and run 29's rows its sign-off at 909 ps. Runs 32 to 38
+pad named hold classes and hold release 1.0's outline (run 32's record);
+their coupled rows give the slice's coupled setup and hold at 909 ps with
+the slice's at 833 ps in the last column, run 34's row the slice's
+sign-off at 909 ps, and run 38's rows its sign-off at 909 ps. The number
+36 is not used.
 
 2. Releases
 ===========

@@ -31,22 +31,25 @@ the slice's partition budgets are derived again at that period. Release 1.1
 (commit `b395bf5`) stays buildable from its commit; releases are named by
 commit in the release table of `runs/runs.rst`, and the repository holds no
 tags. The RTL is frozen at commit `e4b764c`, which release 1.2 keeps. The
-project's pending list is empty: neither grade has an open sign-off item.
+project's pending list was empty at release 1.2: neither grade had an open
+sign-off item.
 
 The flow at the head of the repository goes on from release 1.2 with the
-crosstalk work (runs 20 to 31 in `runs/`): the descriptor fields on a
+crosstalk work (runs 20 to 38 in `runs/`): the descriptor fields on a
 two-cycle path proved by assertions in the slice, a region for the clock
-crossings, spacing rules on the long nets of near-critical paths, repeaters
-on slice wires over 40 um, a clock trunk rule, skew limits above the tree
-builder's reserve and a mended scan reorder. Its layout (run 29) is **not a
-release** and not signed off at the head: its slice sign-off passes every
-check but the committed figures at both grades, and its top sign-off at
-909 ps passed 26 checks before it was stopped; the top at 833 ps, `make
-signoff` and the `--record` figures were not run (the two rows of
-`signoff/pending`). Its coupled estimate is better than release 1.2's in
-setup at every level and grade, but worse in hold at the top (-29.3 against
--26.4 ps) and flat (-23.6 against -20.5 ps), so release 1.2 stays current.
-The figures below are release 1.2's.
+crossings, spacing rules on the long nets of near-critical paths, named
+hold classes padded in the ECO at both levels, repeaters on slice wires
+over 40 um, a clock trunk rule, skew limits above the tree builder's
+reserve and a mended scan reorder, with release 1.0's outlines held. Its
+layout (run 38) is **not a release**. Its coupled estimate is better than
+release 1.2's at the top and flat at both grades and in hold at every
+level, but the slice's coupled setup misses release 1.2's by 1.2 ps at
+909 ps and 1.3 ps at 833 ps (review L46), so the release rule is not met
+and release 1.2 stays current. Signed off without `--record` at both grades, both levels pass
+every check but `record`, whose figures are release 1.2's, and the top's
+`levels`, which follows the slice's open verdict (the two rows of
+`signoff/pending`; run 38 in `runs/`). The figures below are release
+1.2's.
 
 ## Targets
 
@@ -92,21 +95,24 @@ These stay open, each with its reason in the design review or the run record.
 - The router's coupling-aware estimate (noise cures off, as required) reads
   negative slack at both levels. Release 1.2 at 909 / 833 ps, setup: slice
   -27.7 / -109.7 ps, top -121.5 / -208.1 ps, flat -118.1 / -209.8 ps; hold
-  -19.9, -26.4 and -20.5 ps (run 20). The head's flow (run 29): slice
-  +3.9 / -76.5 ps, top -65.3 / -156.1 ps, flat -47.0 / -141.2 ps; hold
-  -13.3, -29.3 and -23.6 ps. The top's worst paths are single long nets
-  driven by small cells (the dealer's outputs, the slice pins to the
-  lanes), and its coupled hold victims are detours near `lane_ready`; the
-  cures tried on them are in run 21's record (review L38 to L41). This is
-  the router's estimate, not the sign-off, which has no noise check.
+  -19.9, -26.4 and -20.5 ps (run 20). The head's flow (run 38): slice
+  -28.9 / -111.0 ps, top -55.3 / -139.7 ps, flat -63.5 / -152.6 ps; hold
+  -13.6, -10.8 and -14.2 ps. The slice's worst classes at 833 ps lie
+  within 6 ps of each other and move by 10 to 30 ps with each routing
+  change; its worst path (slot pointer into the drain) has weak stages on
+  loaded nets rather than one victim, and sizing them is untried (runs 35
+  to 38, review L44 to L46). The top's worst paths are single long nets
+  driven by small cells; the cures tried are in the records of runs 21 and
+  32 (review L38 to L42). This is the router's estimate, not the sign-off,
+  which has no noise check.
 - Two targets are met by a thin margin on this layout (review L31): the flat
   skew at SS is 99.9 ps against 100 ps, and the slice's hold at FF 5.8 ps
   against +5 ps.
 - The unit's hold buffers rose from 4,660 to 5,953 in release 1.2, on the
   top's flop-to-flop shift hops (1,118 against 67). The cause was a scan
   reorder that stopped at the repair's inverter pairs (review L35); the
-  head's flow mends it (4,394 hold cells in run 29), but release 1.2 keeps
-  the old count.
+  head's flow mends it (5,626 hold cells in run 38 with the class
+  padding), but release 1.2 keeps the old count.
 - The drop was read on the final layouts only, not at placement; it stays
   inside its shares at 833 ps (0.78% and 1.58%).
 - The slice's maximum memory-port input delay stays 385 ps, 2 ps under the
