@@ -617,9 +617,11 @@ same form.
      - serious
      - Not cured. Run 38 misses release 1.2's slice reading by 1.2 ps at
        909 ps and 1.3 ps at 833 ps, so no release 1.3 is made and release
-       1.2 stays current. Sizing of the class's weak stages is the next
-       attempt. Listed in the README.
-     - Runs 35 to 38, not cured
+       1.2 stays current. Sizing the classes' paths in the ECO under a
+       pin uncertainty stalled on a held output port that the class
+       registers launch, and moved the top's reading by up to 89 ps (run
+       39, not kept). Listed in the README.
+     - Runs 35 to 39, not cured
 
 3. Review of the 1.2 GHz grade plan
 ===================================

@@ -1,5 +1,5 @@
 ==============================================================
-Runs 32 to 38: named hold classes and the held outline
+Runs 32 to 39: named hold classes and the held outline
 ==============================================================
 
 Runs 32 and 33 take the layout of run 29 and change only the top's ECO
@@ -9,7 +9,8 @@ with ``make crosstalk`` at both grades. Commit ``6b6f064`` holds the flow of
 run 32; its build in the repository's own build folder gave the same final
 DEFs of both levels byte for byte. Run 34 signed run 32's layout off,
 run 35 built it again with release 1.0's outline, and runs 37 and 38 cure
-what the reading of run 35 named (sections 5 to 9). Run 37's flow, built
+what the reading of run 35 named (sections 5 to 9); run 39 was a
+trial that was not kept (section 11). Run 37's flow, built
 again from its commit in the repository's own build folder, gave run 37's
 coupled readings to the tenth of a picosecond. The number 36 is not used.
 
@@ -312,9 +313,9 @@ What limits the slice at 833 ps is the spread of its worst classes: four
 classes lie within 6 ps of each other around -105 to -111 ps, the worst
 path of the first has no single victim, and each routing change moves one
 of them by 10 to 30 ps (run 35 to run 37: -92.9 to -121.1 ps from the
-ECO's padding alone). A cure for that class is sizing on the path's
-weak stages, which no run has tried; it is the next attempt, and the
-other three classes must hold while it is made.
+ECO's padding alone). Sizing on the classes' weak stages was tried after
+the sign-off in run 39 (section 11) and did not help; the other three
+classes must hold while any cure for the first is made.
 
 10. Run 38's sign-off
 =====================
@@ -343,3 +344,40 @@ Power, 909 / 833 ps (mW)    49.50 / 52.80   223.62 / 238.46
 The dies are release 1.0's again. The slice's cell area stays under its
 3,145 um2 and the top's placed cells under 25,000; the hold cells are in
 section 8.
+
+11. Run 39: sizing the slice's setup classes, not kept
+=======================================================
+
+Run 39 was a trial on run 38's flow in a scratch copy of the working tree,
+not committed. It named three setup classes in the slice (the drain's
+arrival registers, the work queue's ready flag and the value buffer's
+arrival flags) and let the ECO size their paths alone, cell sizes and
+threshold flavours only, under a setup uncertainty of 90 ps on their
+clock pins (60 ps over the clock's), with the repair's own margin at 0,
+then repaired hold.
+
+The repair resized 10 cells and stopped: its worst end was the output
+``head_mask[1]`` at -37.9 ps, since the pin uncertainty also counts on
+paths that the class registers launch, and the port's net is held as the
+port buffer left it, so no move could mend it and every further step was
+taken back. A first build with a 70 ps uncertainty and the repair's usual
+20 ps margin stopped the same way at -17.9 ps, after 9 cells.
+
+================  ========  ========  ========  ========  ========  ========
+Reading           Slice     Top       Flat      Slice     Top       Flat
+                  909       909       909       833       833       833
+================  ========  ========  ========  ========  ========  ========
+Setup, 1.2        -27.7     -121.5    -118.1    -109.7    -208.1    -209.8
+Setup, run 38     -28.9     -55.3     -63.5     -111.0    -139.7    -152.6
+Setup, run 39     -27.4     -142.5    -99.2     -124.2    -228.6    -202.2
+Hold, 1.2         -19.9     -26.4     -20.5     -19.9     -26.4     -20.5
+Hold, run 39      -12.8     -18.7     -14.9     -12.8     -18.7     -14.9
+================  ========  ========  ========  ========  ========  ========
+
+Ten resized cells in the slice moved the slice's reading by 1.5 to 13 ps
+and the top's by 74 to 89 ps, through the slice views and the top's own
+placement, which starts again from them. The top's worst class at 833 ps
+became the dealer's work outputs into slice 3 (-228.6 ps). Run 39 is worse
+than run 38 and is not kept; run 38 stays the head. A class cure at the
+ends alone needs a repair that can be held to those ends, and the top's
+reading has to be taken again for every slice change.

@@ -56,6 +56,7 @@ Run    Level        Stage          WNS (ps)   TNS (ps)  Hold    Overflow    DRC 
 38     both         coupled read   -28.9      n/a       -13.6   n/a         n/a  ECO setup rules; 833: -111.0
 38     sgu_slice    sign-off       +107.7     0         +8.5    0           0    all pass but record, not a release
 38     sgu_top      sign-off       +99.4      0         +10.9   0           0    all pass but record and levels
+39     both         coupled read   -27.4      n/a       -12.8   n/a         n/a  slice class sizing; not kept
 =====  ===========  =============  =========  ========  ======  ==========  ===  ==================================
 
 Runs 03 and 04 are trials that were not kept. Their records give the
@@ -79,7 +80,7 @@ run 19 is release 1.2, built and judged as run 16 was at both grades; their
 rows give the slice's setup at 833 ps and its hold. Run 20 read release
 1.2 with the router's coupled estimate by class, and runs 21 to 31 are the
 crosstalk trials; their row gives the slice's coupled setup and hold at
-909 ps (run 29), and run 29's rows its sign-off at 909 ps. Runs 32 to 38
+909 ps (run 29), and run 29's rows its sign-off at 909 ps. Runs 32 to 39
 pad named hold classes and hold release 1.0's outline (run 32's record);
 their coupled rows give the slice's coupled setup and hold at 909 ps with
 the slice's at 833 ps in the last column, run 34's row the slice's

@@ -100,8 +100,9 @@ These stay open, each with its reason in the design review or the run record.
   -13.6, -10.8 and -14.2 ps. The slice's worst classes at 833 ps lie
   within 6 ps of each other and move by 10 to 30 ps with each routing
   change; its worst path (slot pointer into the drain) has weak stages on
-  loaded nets rather than one victim, and sizing them is untried (runs 35
-  to 38, review L44 to L46). The top's worst paths are single long nets
+  loaded nets rather than one victim; sizing the classes in the ECO
+  stalled and moved the top's reading by up to 89 ps (runs 35 to 39,
+  review L44 to L46). The top's worst paths are single long nets
   driven by small cells; the cures tried are in the records of runs 21 and
   32 (review L38 to L42). This is the router's estimate, not the sign-off,
   which has no noise check.
