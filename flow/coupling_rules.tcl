@@ -122,7 +122,7 @@ proc rule_victims {kinds {measure span}} {
   return $ruled
 }
 
-# ---- Named hold classes ------------------------------------------------------
+# ---- Named classes -----------------------------------------------------------
 
 # The coupled reading of the top names hold classes whose victims lie on
 # paths with up to 45 ps of plain hold slack, beyond the general limit:
@@ -130,29 +130,44 @@ proc rule_victims {kinds {measure span}} {
 # region draws 60 to 110 um from the lanes, and the row-pointer buffer's
 # macro inputs, whose address and data bits run side by side on M5. Every
 # net of such a path within the class limit and over the class span gets
-# the spacing rule, measured by its drawn wire.
-proc class_endpoints {} {
-  global victim_hold_classes
+# the spacing rule, measured by its drawn wire where it has one.
+# A setup class is named the same way, by its endpoints (pins or ports), for
+# paths whose plain setup slack lies beyond the general limit.
+proc class_endpoints {{kind hold}} {
+  set patterns [expr {$kind eq "setup" ? $::victim_setup_classes : $::victim_hold_classes}]
   set pins {}
-  foreach pattern $victim_hold_classes {
+  foreach pattern $patterns {
     set found [get_pins -quiet $pattern]
     if {![llength $found]} {
-      error "hold class $pattern names no pin"
+      set found [get_ports -quiet $pattern]
+    }
+    if {![llength $found]} {
+      error "$kind class $pattern names no pin or port"
     }
     lappend pins {*}$found
   }
   return $pins
 }
 
-proc rule_class_victims {} {
-  global victim_class_hold_slack victim_class_span
+proc rule_class_victims {{kind hold} {measure routed}} {
+  global victim_class_span
   set block [ord::get_db_block]
   if {[$block findNonDefaultRule victim_spacing] eq "NULL"} {
     global victim_layers
     create_ndr -name victim_spacing -spacing [list $victim_layers *2]
   }
-  set ends [find_timing_paths -path_delay min -corner FF -to [class_endpoints] \
-              -group_path_count 100000 -endpoint_path_count 1 -slack_max $victim_class_hold_slack]
+  if {$kind eq "setup"} {
+    set limit $::victim_class_setup_slack
+    set span  $::victim_setup_class_span
+    set ends [find_timing_paths -path_delay max -corner SS -to [class_endpoints setup] \
+                -group_path_count 100000 -endpoint_path_count $::victim_class_setup_paths \
+                -unique_paths_to_endpoint -slack_max $limit]
+  } else {
+    set limit $::victim_class_hold_slack
+    set span  $victim_class_span
+    set ends [find_timing_paths -path_delay min -corner FF -to [class_endpoints hold] \
+                -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit]
+  }
   set nets [dict create]
   foreach end $ends {
     foreach point [get_property $end points] {
@@ -170,14 +185,14 @@ proc rule_class_victims {} {
       }
     }
   }
-  set lengths [routed_lengths [dict keys $nets]]
+  set lengths [expr {$measure eq "routed" ? [routed_lengths [dict keys $nets]] : {}}]
   set ruled {}
   dict for {name net} $nets {
     set length [net_span $net]
     if {[dict exists $lengths $name]} {
       set length [expr {max($length, [dict get $lengths $name])}]
     }
-    if {$length <= $victim_class_span} {
+    if {$length <= $span} {
       continue
     }
     set rule [$net getNonDefaultRule]
@@ -187,8 +202,8 @@ proc rule_class_victims {} {
     assign_ndr -ndr victim_spacing -net $name
     lappend ruled $name
   }
-  puts [format "coupling rules: hold classes, %d ends within %s ps, %d nets over %.0f um ruled" \
-    [llength $ends] $victim_class_hold_slack [llength $ruled] $victim_class_span]
+  puts [format "coupling rules: %s classes, %d ends within %s ps, %d nets over %.0f um ruled" \
+    $kind [llength $ends] $limit [llength $ruled] $span]
   return $ruled
 }
 

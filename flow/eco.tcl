@@ -208,6 +208,9 @@ if {$total == 0 && !$rebuild} {
 # never measured.
 set kinds [expr {[info exists eco_rule_kinds] ? $eco_rule_kinds : {hold}}]
 set ::rerouted [rule_victims $kinds routed]
+if {[info exists victim_setup_classes] && [llength $victim_setup_classes]} {
+  lappend ::rerouted {*}[rule_class_victims setup routed]
+}
 if {[llength $::rerouted]} {
   set standing [cell_places]
   set wired    [net_pins]

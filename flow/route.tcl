@@ -36,6 +36,9 @@ check_placement -verbose
 source $flow_dir/coupling_rules.tcl
 estimate_parasitics -global_routing
 rule_victims {setup hold}
+if {[info exists victim_setup_classes] && [llength $victim_setup_classes]} {
+  rule_class_victims setup span
+}
 global_route -congestion_report_file $route_dir/congestion_rules.rpt -verbose
 
 # ---- Antennas ----------------------------------------------------------------

@@ -103,15 +103,20 @@ set macro_clock_lift  1
 set hold_margin       5
 
 # The slice's own nets end at cells whose tables reach the slew limit, so
-# repair takes it as it is. Setup is repaired 20 ps past zero, because the
+# repair takes it as it is. Setup was repaired 20 ps past zero, because the
 # worst paths (the address sums from cfg_ into the work queue) came out 17
-# to 29 ps at sign-off from one placement to the next with 10 ps.
+# to 29 ps at sign-off from one placement to the next with 10 ps. It is
+# repaired 40 ps past zero since run 44: with coupling, the slice's largest
+# classes (the return data into the value buffer, the expansion into the
+# drain) lay 105 to 125 ps under zero on paths with about 20 ps of plain
+# slack, and with the same rules the return data read -65.3 ps at 40 ps
+# against -125.4 ps at 20 ps (runs 40 and 42).
 # No wire runs longer than this without a repeater. A weak driver on an
 # unbuffered wire of 60 to 110 um lost up to 100 ps to coupling in the
 # router's estimate, against tens of ps on the same wire cut in two.
 set max_wire_length   40
 set slew_margin       0
-set setup_margin      20
+set setup_margin      40
 
 # Hold is repaired first on the global routes, because buffers sized on the
 # placement's wire estimates padded the memory-port inputs about 20 ps past
@@ -144,6 +149,21 @@ set victim_span        20.0
 # the repairs after global routing that the route stage never measured. The
 # ECO measures the setup paths again on the drawn wires.
 set eco_rule_kinds {setup hold}
+
+# Setup classes whose plain slack lies beyond the general limit, named by
+# the coupled readings at 833 ps: the request address outputs (-109.7 ps
+# with coupling in run 38, +70 ps at the first factor), whose nets from the
+# length repeaters to the port buffers run 30 um side by side on M5 with up
+# to 61% of their capacitance coupled; and the two flags that gather the
+# units' state, the status's idle flag and the work queue's ready flag
+# (-60 to -155 ps from one build to the next, over single 2-pin repeater
+# nets of 38 to 40 um on M4 with 45% coupled, on branches other than the
+# worst in plain timing). Every net over 20 um of up to 200 paths into each
+# end gets the rule, on the global routes and again on the drawn wires.
+set victim_setup_classes     {idx_req_* u_status.idle_q*/D u_work_queue.ready_q*/D}
+set victim_class_setup_slack 1000
+set victim_setup_class_span  20.0
+set victim_class_setup_paths 200
 
 set victim_hold_classes {u_value_buffer.u_*.u_macro/*}
 set victim_class_hold_slack 40
