@@ -468,8 +468,10 @@ same form.
        slice's hold at FF is +5.8 ps against +5 ps (7.6).
      - minor
      - None in this release; both meet their targets, and the layout is
-       rebuilt the same from its commit (run 19).
-     - Flat timing and sign-off of runs 18 and 19, listed
+       rebuilt the same from its commit (run 19). Release 1.3 (run 44):
+       flat skew 97.5 ps, slice hold +8.2 ps; its thin margin is the flat
+       setup at 833 ps, +3.1 ps, and the top's hold, +6.3 ps.
+     - Flat timing and sign-off of runs 18, 19 and 44, listed
    * - L32
      - The unit's hold buffers rose from 4,660 to 5,953, most in the top's
        scan inputs (76 to 1,130). Timed at FF, the top's own flop-to-flop
@@ -615,13 +617,58 @@ same form.
        10 to 30 ps. Its worst path (slot pointer into the drain) has no
        single victim but weak stages on loaded nets.
      - serious
-     - Not cured. Run 38 misses release 1.2's slice reading by 1.2 ps at
-       909 ps and 1.3 ps at 833 ps, so no release 1.3 is made and release
-       1.2 stays current. Sizing the classes' paths in the ECO under a
-       pin uncertainty stalled on a held output port that the class
-       registers launch, and moved the top's reading by up to 89 ps (run
-       39, not kept). Listed in the README.
-     - Runs 35 to 39, not cured
+     - Run 38 missed release 1.2's slice reading by 1.2 ps at 909 ps and
+       1.3 ps at 833 ps. Sizing the classes' paths in the ECO under a pin
+       uncertainty stalled on a held output port that the class registers
+       launch, and moved the top's reading by up to 89 ps (run 39, not
+       kept). Two of the four classes lay beyond the rule's limit (L47);
+       with them named and the slice's setup margin at 40 ps, run 44 reads
+       -19.2 / -100.7 ps in the slice, better than release 1.2's at both
+       grades. The slice's classes still lie 80 to 100 ps under zero at
+       833 ps, and the coupled bar of 0 is not met.
+     - Runs 35 to 39, runs 40 to 44; bar of 0 not met
+   * - L47
+     - The general rule reaches only paths within 100 ps of plain setup.
+       The slice's request address outputs (+70.3 ps at the first coupling
+       factor, -109.7 ps at the second) and its two flags that gather the
+       units' state (the idle and ready flags, -60 to -155 ps from build to
+       build) failed with coupling on long repeater nets that no rule
+       reached, and a flag's victims lay on branches other than its worst
+       plain path.
+     - moderate
+     - The slice names the three as setup classes: every net over 20 um on
+       up to 200 paths into each end gets the rule, on the global routes
+       and on the drawn wires (124 nets in run 44). The request address
+       class went from -109.7 ps to -5.3 to -41.8 ps (runs 40 to 42); with
+       one path an end the flags' victims stayed unruled (runs 40, 41 and
+       43), with 200 they were found (run 44).
+     - Runs 40 to 44, ``make crosstalk``
+   * - L48
+     - The top's coupled reading moves by up to 90 ps with every change of
+       the slice, since the slice views change and the top's placement
+       starts again from them. Of runs 40 to 46, one (run 44) kept the top
+       better than release 1.2's.
+     - moderate
+     - None in the flow: the top is read again after every slice change,
+       and a slice cure is kept only with the top's reading. The top's
+       worst classes in run 44 (the lane 7 valid flag into its port and
+       into the descriptor intake, -149.4 ps at 833 ps) have no cure yet.
+       Listed in the README.
+     - Runs 39 to 46, not cured
+   * - L49
+     - The own check ``eco-clean`` asks that the ECO stage leave a clean
+       slice's routed DEF unchanged. Since run 37 the ECO rules and pads
+       the slice's named classes on every build by design, so the check
+       fails: in run 44 the ECO added 136 hold buffers, resized or moved
+       24 cells and ruled 160 nets, and removed none. The check was not run
+       from run 37 to run 46, since CI does not hold it; the release run
+       47 found it.
+     - moderate
+     - Not fixed: the check stays in and fails, and release 1.3's ``make
+       signoff`` ends with exit status 2 on it alone. It is to be restated
+       for the class steps (the repair finds nothing to repair, and every
+       standing cell stays where it was routed).
+     - Run 47, failing
 
 3. Review of the 1.2 GHz grade plan
 ===================================
@@ -761,7 +808,9 @@ last column names the run that covers each finding.
        path, the region and the rules add none (rules on 152 slice nets
        and 293 top nets). In run 38: class padding 143 a slice and 339 at
        the top; rules on 370 slice nets and 258 top nets. The repeaters of
-       run 38 were not counted.
+       run 38 were not counted. In run 44: class padding 136 a slice and
+       296 at the top; rules on 409 slice nets (124 of them on the setup
+       classes) and 330 top nets; its repeaters were not counted either.
    * - X2
      - The hold cures did not fit the hold-cell bar: 5,953 of 6,300 used.
      - serious
@@ -769,7 +818,8 @@ last column names the run that covers each finding.
        1,560 cells, and each level has a budget (slice 1,000 counted four
        times, top 2,300). Spacing came before delay cells.
      - ``make hold-budget`` (runs 29 and 32: slice 749, top 1,696, unit
-       4,692; run 38: slice 962, top 1,778, unit 5,626)
+       4,692; run 38: slice 962, top 1,778, unit 5,626; run 44: slice
+       936, top 1,286, unit 5,030)
    * - X3
      - Each level's reading could pass while the whole path fails.
      - moderate
@@ -791,6 +841,9 @@ last column names the run that covers each finding.
      - moderate
      - The skew limits are set above the tree builder's reserve (L36), and
        skew and insertion are read with coupling too. Coupling moves no
-       clock arrival in the estimate.
-     - Flat skew of runs 22 to 29
+       clock arrival in the estimate. In release 1.3 (run 44) flat skew at
+       SS is 97.5 ps plain and coupled: within the requirements' 100 ps and
+       the work's coupled 100 ps, but over its plain aim of 95 ps, which
+       stays unmet (README).
+     - Flat skew of runs 22 to 29 and 44; 95 ps aim not met
 

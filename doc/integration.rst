@@ -10,13 +10,14 @@ The sparse-index gather unit (``sgu_top``) is a hard block of
 contains four placed copies of the hardened slice (``sgu_slice``,
 74.304 x 110.16 um) and 22 SRAM macros. Its ports and registers are
 specified in the Berberis-SGU interface specification, and its design in the
-Berberis-SGU specification. This note goes with release 1.2 (commit
-``98c94a1``), in which one layout is signed off at both levels at two speed
+Berberis-SGU specification. This note goes with release 1.3 (commit
+``e2a53b7``), in which one layout is signed off at both levels at two speed
 grades: 1.1 GHz (909 ps), the specification's grade, and 1.2 GHz (833 ps)
-(run 19). Figures below come from run 18, which the release repeated, unless
-another run is named. Section 11 lists what an integrator sees change
-between the grades and from release 1.1 (commit ``b395bf5``), and section 10
-what changed from release 1.0 to 1.1.
+(run 47). Figures below come from run 44, which the release repeated, unless
+another run is named. Section 12 gives the block's crosstalk reading and
+what changed from release 1.2 (commit ``98c94a1``), section 11 what an
+integrator sees change between the grades and from release 1.1 (commit
+``b395bf5``), and section 10 what changed from release 1.0 to 1.1.
 
 2. Clocks
 =========
@@ -32,20 +33,20 @@ row, where one level of an H reaches the four slice clock pins. The strip's
 registers hang on a tree built from a buffer beside the pin. The branches are
 balanced so that the slices' registers and the top's are clocked together.
 The table gives the insertion from the ``clk`` pin to the registers and SRAM
-clock pins of both levels, measured flat with the 5% derates (run 18). The
+clock pins of both levels, measured flat with the 5% derates (run 44). The
 skew is the latest late arrival less the earliest early one. The tree is the
 same at both grades.
 
 =======  ==================  ==========
 Corner   Insertion (ps)      Skew (ps)
 =======  ==================  ==========
-SS       278 to 378          99.9
-TT       207 to 283          76.0
-FF       166 to 231          65.0
+SS       280 to 377          97.5
+TT       209 to 285          76.7
+FF       168 to 235          67.4
 =======  ==================  ==========
 
 The spine is balanced to the block as a single sink with a latency of about
-315 ps at SS (the mean arrival at the block's registers). The Liberty views of the top carry the same insertion in their
+320 ps at SS (the mean arrival at the block's registers). The Liberty views of the top carry the same insertion in their
 arcs, so a chip-level timer that reads them needs no extra latency.
 
 3. Port budgets
@@ -167,7 +168,7 @@ The block's static IR drop is shared as 1.2% in the slice and 1.8% in the
 top, 3% per rail below the block's M9 pins at 0.63 V. With ideal supplies
 at those pins and the power of the 833 ps workload, the block drops 0.78% in
 the slice and 1.58% in the top, 2.36% in all, worst at the supply pins of
-slice 2; at 909 ps 0.73% and 1.48% (run 18). The chip's
+slice 2; at 909 ps 0.73% and 1.49% (run 44). The chip's
 grid must hold the block's M9 pins at the supply, and its own drop above
 them comes on top of the block's. Each two-port macro
 is taken at 2.5 mW and each single-port macro at 3.5 mW, 57 mW for the 22
@@ -283,3 +284,59 @@ The block's mean clock latency at SS, to which the spine is balanced, is
 315 ps (release 1.1: 327 ps). The router's coupling-aware estimate at
 833 ps reads negative slack (README, open items); the chip's timer should
 time the block's crosstalk.
+
+12. Crosstalk and changes from release 1.2
+==========================================
+
+Release 1.3 keeps release 1.2's logic, outlines, pins (``make pin-check``
+finds every pin and both outlines unchanged), macros, grades, port budgets,
+resets and scan chains. Its layout adds the crosstalk cures of the
+Berberis-SGU specification, section 6.3: spacing rules on named nets,
+named hold and setup classes, repeaters on slice wires over 40 um, a region
+for the clock crossings and a rule on the clock trunk. The descriptor
+fields from the top's intake to the slices take two core cycles, proved by
+assertions in the slice; that path is inside the block, and its ports'
+budgets are unchanged. The table gives what an integrator sees change.
+
+==========================================  ===================  ===================
+Figure                                      Release 1.2          Release 1.3
+                                            (run 18)             (run 44)
+==========================================  ===================  ===================
+Setup at SS, 909 ps, slice / top / flat     +55.4 / +124.3 /     +96.1 / +101.4 /
+                                            +105.0 ps            +79.1 ps
+Setup at SS, 833 ps, slice / top / flat     +19.4 / +48.3 /      +23.5 / +25.4 /
+                                            +29.0 ps             +3.1 ps
+Hold at FF, slice / top / flat              +5.8 / +7.8 /        +8.2 / +6.3 /
+                                            +6.0 ps              +8.3 ps
+Flat insertion at SS / skew                 278-378 / 99.9 ps    280-377 / 97.5 ps
+Block power, workload, 909 / 833 ps         222.2 / 236.9 mW     222.7 / 237.4 mW
+Static IR drop at 833 ps, slice and top     0.78%, 1.58%         0.78%, 1.58%
+Placed cells of the unit (with taps)        91,072 (100,659)     91,611 (101,198)
+Hold buffers of the unit                    5,953                5,030
+==========================================  ===================  ===================
+
+The block's crosstalk was not timed by the sign-off, which has no noise
+check. The router's coupling-aware estimate (coupling counted once and
+twice, noise cures off) reads, at setup at SS and hold at FF, func mode:
+
+==========================  ===================  ===================
+Reading (ps)                Release 1.2          Release 1.3
+                            (run 20)             (run 44)
+==========================  ===================  ===================
+Setup, 909 ps, slice        -27.7                -19.2
+Setup, 909 ps, top / flat   -121.5 / -118.1      -67.8 / -72.5
+Setup, 833 ps, slice        -109.7               -100.7
+Setup, 833 ps, top / flat   -208.1 / -209.8      -149.4 / -162.0
+Hold, slice / top / flat    -19.9 / -26.4 /      -14.1 / -13.9 /
+                            -20.5                -14.6
+==========================  ===================  ===================
+
+A chip timer with crosstalk will find failing paths inside the block at
+both grades: in the slice the tracker's and the expansion's paths into the
+value buffer and the drain, at the top the lane 7 valid flag into its port
+and into the descriptor intake. In shift mode no register is left
+unclocked, and setup keeps over 200 ps with coupling. The reading leaves
+out the top's wires as aggressors of the slice's nets and the chip's wires
+over the block: the top runs no wire on M7 over a slice and 8.6 to 8.7 um
+of M5 at each slice's pins. The estimate is the router's, and the chip's
+timer may read other figures.

@@ -12,7 +12,7 @@ each index and returns the values in element order on eight 64-bit lanes.
 The unit is implemented in ASAP7 at a core clock of 1.1 GHz (909 ps), and the
 same layout is signed off at a second speed grade of 1.2 GHz (833 ps), with
 the same function, outlines, pins and macros (section 10 of the architecture
-plan; release 1.2). Two SRAM
+plan; release 1.2, kept by release 1.3). Two SRAM
 shapes were withdrawn by the memory release, and the value buffer and the
 row-pointer buffer were rebanked onto listed shapes without other change. The
 ports and registers are specified in the Berberis-SGU interface
@@ -417,11 +417,10 @@ row-pointer pins in the west quarter both have a pitch of about 0.3 um.
 6.3 Routing rules and regions
 -----------------------------
 
-The flow at the head of the repository adds rules and one region for
-crosstalk to release 1.2's, each on cells or nets that the router's coupled
-reading named (run records 20 to 38). They are not part of a release yet.
-The router's noise cures stay off, and no repair runs under its coupling
-aim.
+Release 1.3 adds rules and one region for crosstalk to release 1.2's, each
+on cells or nets that the router's coupled reading named (run records 20 to
+44). The router's noise cures stay off, and no repair runs under its
+coupling aim.
 
 - Crossing region (top): the registers of both ends of every clk/pclk
   crossing and the logic between them stand in a region of 25.0 um from the
@@ -438,13 +437,20 @@ aim.
   register-file inputs. Nets over 10 um of their paths within 50 ps (top)
   or 40 ps (slice) of hold get the spacing rule, and the ECO pads the
   classes to that plain hold.
+- Named setup classes (slice): the request address outputs, the status's
+  idle flag and the work queue's ready flag, whose paths lie beyond the
+  general limit. Every net over 20 um on up to 200 paths into each of their
+  ends gets the spacing rule, on the global routes and on the drawn wires.
+  The slice's setup repair keeps 40 ps past zero (20 ps before release
+  1.3).
 - Slice repeaters: no slice wire runs over 40 um unbuffered. The top has no
   length limit, since one of 60 um made its coupled setup worse.
 - Clock: the clock port's net and the trunk's nets at twice the width and
   spacing, and the upper half of each tree's levels at twice the spacing.
   The router has no shielding command, so no net is shielded.
 
-In run 38 the rules cover 370 slice nets and 258 top nets.
+In run 44, the layout of release 1.3, the rules cover 409 slice nets (124
+of them on the setup classes) and 330 top nets.
 
 7. Power
 ========
@@ -694,14 +700,18 @@ netlists and parasitics of both levels.
 10. Status
 ==========
 
-The RTL is frozen from commit ``e4b764c`` on, and no RTL change followed.
+The RTL is frozen from commit ``e4b764c`` on. The one change that followed
+is commit ``fcb5367``, two assertions in the slice that prove the descriptor
+fields' two-cycle path; it changes no logic, and release 1.3 holds it.
 After the freeze the layout scripts were completed for closure, with the
 clock trunk of section 4.1, the scan order by clock leaf of section 5 and
 the ECO stage, which repairs the routed database on extracted parasitics
 before the final stage (run 12). Release 1.1 kept the RTL and recovered the
 top's area at the causes of its repair cells (runs 14 and 15). Release 1.2
 keeps the RTL too: the layout is built with the flow at 833 ps and signed off
-at 909 and at 833 ps (runs 17 to 19). A later change to the RTL of this design is
+at 909 and at 833 ps (runs 17 to 19). Release 1.3 keeps that layout's
+outlines, pins, macros and grades and adds the crosstalk rules of section
+6.3 (runs 20 to 47). A later change to the RTL of this design is
 made as an ECO on its routed database, with its own sign-off configuration.
 
 10.1 Outlines at RTL freeze
@@ -712,9 +722,9 @@ The slice core is sized from the netlist after the scan swap. Its cells take
 utilization asks for about 7,720 um2. The macro column of three macros with
 their keep-outs sets a height of 108.0 um (400 rows), which gives a core of
 72.1 x 108.0 um (7,792 um2). With the 2.16 um margin on each side the slice
-outline is 74.304 x 110.16 um (8,185 um2). Placed, the core is at 55.5%, and
-with the clock tree and hold buffers at 57.0% (run 18; release 1.1: 55.3%
-and 56.9%).
+outline is 74.304 x 110.16 um (8,185 um2). Routed, with the clock tree and
+hold buffers, the core is at 57.3% (run 44; release 1.2: 55.5% placed and
+57.0% routed; release 1.1: 55.3% and 56.9%).
 
 The top's width is four slices at a pitch of 85.104 um (the slice width and
 one 10.8 um channel), 3 x 85.104 + 74.304 = 329.6 um. Its height is the
@@ -736,30 +746,32 @@ sgu_top    329.616 x 170.64        333.936 x 174.96        58,425
 -----------------
 
 The table gives the placed cells of each level by kind from the final
-databases of run 18. Logic is the synthesized logic apart from flops and
+databases of run 44 (release 1.3), by ``scripts/hold_classes.tcl``. Logic is the synthesized logic apart from flops and
 clock gates, with the logic that setup repair rebuilt, and the repair kinds
 are the buffers that each repair step added. Fill is not counted.
 
 ==================  =========  =========  ===========
 Kind                sgu_slice  sgu_top    Unit
 ==================  =========  =========  ===========
-Logic               9,147      9,609      46,197
+Logic               8,919      9,671      45,347
 Scan flops          4,712      6,581      25,429
 Clock gates         159        51         687
 Port buffers        613        2,166      4,618
-Slew repair         271        542        1,626
-Setup repair        900        1,808      5,408
-Hold repair         967        2,085      5,953
-Clock buffers       149        558        1,154
-Placed cells        16,918     23,400     91,072
+Slew repair         941        622        4,386
+Setup repair        890        1,652      5,212
+Hold repair         936        1,286      5,030
+Clock buffers       110        462        902
+Placed cells        17,280     22,491     91,611
 Taps                1,206      4,763      9,587
-With taps           18,124     28,163     100,659
+With taps           18,486     27,254     101,198
 ==================  =========  =========  ===========
 
 The unit column counts the slice four times. Placed cells are counted as the
 sign-off counts them, without taps and fill; this is the figure that the
-plan's 100,000 placed cells is compared with, and the unit holds 91,072.
-With taps it holds 100,659. Release 1.1 held 88,723 and 98,310 (run 15),
+plan's 100,000 placed cells is compared with, and the unit holds 91,611.
+With taps it holds 101,198. Slew repair counts the slice's repeaters on
+wires over 40 um. Release 1.2 held 91,072 and 100,659 (run 18), with 5,953
+hold buffers. Release 1.1 held 88,723 and 98,310 (run 15),
 with 4,660 hold buffers in the unit; release 1.2's repair at 833 ps adds
 setup repair and hold buffers. Release 1.0 held 99,426 and 109,013, with 31,334
 and 36,097 in the top (run 12); run 14 gives the causes of the difference.

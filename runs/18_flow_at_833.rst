@@ -180,13 +180,13 @@ RTL change and no second attempt was needed.
 ===========
 
 The routed levels of run 18, drawn by ``make pictures`` from the final DEFs:
-the top with the slice abstract (``doc/images/sgu_top_routed.png``), the
-slice (``doc/images/sgu_slice_routed.png``), and the top's VDD drop map at
-833 ps (``doc/images/sgu_top_ir_VDD.png``, worst 11.07 mV at the supply pins
+the top with the slice abstract (``doc/images/sgu_top_routed_r18.png``), the
+slice (``doc/images/sgu_slice_routed_r18.png``), and the top's VDD drop map at
+833 ps (``doc/images/sgu_top_ir_VDD_r18.png``, worst 11.07 mV at the supply pins
 of slice 2). Release 1.1's pictures keep the suffix ``_r15``.
 
-.. image:: ../doc/images/sgu_top_routed.png
+.. image:: ../doc/images/sgu_top_routed_r18.png
 
-.. image:: ../doc/images/sgu_slice_routed.png
+.. image:: ../doc/images/sgu_slice_routed_r18.png
 
-.. image:: ../doc/images/sgu_top_ir_VDD.png
+.. image:: ../doc/images/sgu_top_ir_VDD_r18.png

@@ -57,6 +57,12 @@ Run    Level        Stage          WNS (ps)   TNS (ps)  Hold    Overflow    DRC 
 38     sgu_slice    sign-off       +107.7     0         +8.5    0           0    all pass but record, not a release
 38     sgu_top      sign-off       +99.4      0         +10.9   0           0    all pass but record and levels
 39     both         coupled read   -27.4      n/a       -12.8   n/a         n/a  slice class sizing; not kept
+40-43  both         coupled read   -32.5      n/a       -10.5   n/a         n/a  setup classes, one path an end
+44     both         coupled read   -19.2      n/a       -14.1   0           n/a  setup classes; 833: -100.7
+44     sgu_slice    sign-off       +96.1      0         +8.2    0           0    4 runs PASS, --record
+44     sgu_top      sign-off       +101.4     0         +6.3    0           0    4 runs PASS, --record
+45-46  both         coupled read   -17.7      n/a       -12.5   n/a         n/a  margin, span; top worse, not kept
+47     both         release        +23.5      0         +8.2    0           0    4 runs PASS, 1.3; eco-clean fails
 =====  ===========  =============  =========  ========  ======  ==========  ===  ==================================
 
 Runs 03 and 04 are trials that were not kept. Their records give the
@@ -85,7 +91,12 @@ pad named hold classes and hold release 1.0's outline (run 32's record);
 their coupled rows give the slice's coupled setup and hold at 909 ps with
 the slice's at 833 ps in the last column, run 34's row the slice's
 sign-off at 909 ps, and run 38's rows its sign-off at 909 ps. The number
-36 is not used.
+36 is not used. Runs 40 to 46 name the slice's setup classes beyond the
+rule's limit (run 40's record); their coupled rows give the best slice
+setup and hold at 909 ps of each group, with the slice's at 833 ps in the
+last column for run 44, and run 44's sign-off rows the setup at 909 ps of
+each level. Run 47 is release 1.3, built and judged as run 19 was; its
+row gives the slice's setup at 833 ps and its hold.
 
 2. Releases
 ===========
@@ -103,4 +114,9 @@ Release  Release commit   Record commit    Run  What changed
                                                 pins held from release 1.0
 1.2      ``98c94a1``      ``4dc543a``      19   one layout built at 833 ps, signed off at
                                                 909 ps and at 833 ps (1.2 GHz) at both levels
+1.3      ``e2a53b7``      see note         47   crosstalk cures of runs 20 to 44: rules,
+                                                named classes, crossing region, trunk rule
 =======  ===============  ===============  ===  ==================================================
+
+Release 1.3's record commit is the commit that adds its row to this table,
+since a commit cannot name itself.
