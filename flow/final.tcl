@@ -4,12 +4,12 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
-open_stage 10_eco
+open_stage 11_eco
 set ::clock_tree_built 1
 setup_design
 set_propagated_clock [all_clocks]
 
-set final_dir $build_dir/11_final
+set final_dir $build_dir/12_final
 file mkdir $final_dir
 
 # ---- Fill --------------------------------------------------------------------
@@ -25,7 +25,7 @@ check_placement -verbose
 # one keeps every instance.
 check_macros
 check_supplies
-save_stage 11_final
+save_stage 12_final
 write_verilog $final_dir/${design}_physical.v
 write_sdc -no_timestamp $final_dir/$design.sdc
 
@@ -62,4 +62,4 @@ foreach command {
 } {
   tee -file $report -append $command
 }
-report_clocks 11_final
+report_clocks 12_final

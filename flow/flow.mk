@@ -9,7 +9,7 @@ OPENROAD    ?= openroad
 CORNER      ?= SS
 
 LAYOUT_STAGES := 2_floorplan 3_power_grid 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place \
-                 8_clock_tree 9_route 10_eco 11_final
+                 8_clock_tree 9_route 10_classes 11_eco 12_final
 
 script_2_floorplan    := floorplan
 script_3_power_grid   := power_grid
@@ -19,8 +19,9 @@ script_6_scan_stitch  := scan_stitch
 script_7_detail_place := detail_place
 script_8_clock_tree   := clock_tree
 script_9_route        := route
-script_10_eco         := eco
-script_11_final       := final
+script_10_classes     := classes
+script_11_eco         := eco
+script_12_final       := final
 
 previous_3_power_grid   := 2_floorplan
 previous_4_scan_swap    := 3_power_grid
@@ -29,22 +30,25 @@ previous_6_scan_stitch  := 5_global_place
 previous_7_detail_place := 6_scan_stitch
 previous_8_clock_tree   := 7_detail_place
 previous_9_route        := 8_clock_tree
-previous_10_eco         := 9_route
-previous_11_final       := 10_eco
+previous_10_classes     := 9_route
+previous_11_eco         := 10_classes
+previous_12_final       := 11_eco
 
-FINAL_STAGE := 11_final
+FINAL_STAGE := 12_final
 
 more_inputs_2_floorplan    := flow/pins/sgu_slice.tcl flow/pins/sgu_top.tcl
 more_inputs_5_global_place := flow/crossing_region.tcl
 more_inputs_8_clock_tree   := flow/clock_trunk.tcl flow/clock_balance.tcl flow/scan_reorder.tcl
 more_inputs_9_route        := flow/coupling_rules.tcl
-more_inputs_10_eco         := flow/clock_balance.tcl flow/coupling_rules.tcl
+more_inputs_10_classes     := flow/clock_balance.tcl flow/coupling_rules.tcl flow/routed_edits.tcl
+more_inputs_11_eco         := flow/routed_edits.tcl
 
 # Stages behind the clock tree time the slow and the fast corner together.
 corners_8_clock_tree := SS FF
 corners_9_route      := SS FF
-corners_10_eco       := SS FF
-corners_11_final     := SS FF
+corners_10_classes   := SS FF
+corners_11_eco       := SS FF
+corners_12_final     := SS FF
 
 # ---- Inputs of each level ----------------------------------------------------
 
@@ -158,7 +162,7 @@ $(foreach level,sgu_slice sgu_top,$(foreach stage,7_detail_place $(FINAL_STAGE),
 .PHONY: floorplan-slice floorplan-top power-grid-slice power-grid-top \
         scan-swap-slice scan-swap-top global-place-slice global-place-top \
         scan-stitch-slice scan-stitch-top place-slice place-top \
-        clock-tree-slice clock-tree-top route-slice route-top eco-slice eco-top final-slice final-top \
+        clock-tree-slice clock-tree-top route-slice route-top classes-slice classes-top eco-slice eco-top final-slice final-top \
         views-slice picture-slice picture-top
 
 floorplan-slice:    $(call checkpoint,sgu_slice,2_floorplan)
@@ -177,8 +181,10 @@ clock-tree-slice:   $(call checkpoint,sgu_slice,8_clock_tree)
 clock-tree-top:     $(call checkpoint,sgu_top,8_clock_tree)
 route-slice:        $(call checkpoint,sgu_slice,9_route)
 route-top:          $(call checkpoint,sgu_top,9_route)
-eco-slice:          $(call checkpoint,sgu_slice,10_eco)
-eco-top:            $(call checkpoint,sgu_top,10_eco)
+classes-slice:      $(call checkpoint,sgu_slice,10_classes)
+classes-top:        $(call checkpoint,sgu_top,10_classes)
+eco-slice:          $(call checkpoint,sgu_slice,11_eco)
+eco-top:            $(call checkpoint,sgu_top,11_eco)
 final-slice:        $(call final_file,sgu_slice,gds) $(call picture,sgu_slice,$(FINAL_STAGE))
 final-top:          $(call final_file,sgu_top,gds) $(call picture,sgu_top,$(FINAL_STAGE))
 views-slice:        $(foreach corner,SS TT FF,$(SLICE_VIEWS)/sgu_slice_$(corner).lib)

@@ -148,7 +148,7 @@ set victim_span        20.0
 # its capacitance coupled; net5423 at 83.8 um; net4521 at 48.9 um), nets of
 # the repairs after global routing that the route stage never measured. The
 # ECO measures the setup paths again on the drawn wires.
-set eco_rule_kinds {setup hold}
+set rule_kinds {setup hold}
 
 # Setup classes whose plain slack lies beyond the general limit, named by
 # the coupled readings at 833 ps: the request address outputs (-109.7 ps

@@ -40,8 +40,8 @@ check-floorplan-fault: $(FAULT_DEF)
 # ASAP7 has one set of extraction rules, so one parasitics file a level
 # serves both corners.
 
-FINAL_sgu_slice := $(BUILD)/sgu_slice/11_final/sgu_slice
-FINAL_sgu_top   := $(BUILD)/sgu_top/11_final/sgu_top
+FINAL_sgu_slice := $(BUILD)/sgu_slice/12_final/sgu_slice
+FINAL_sgu_top   := $(BUILD)/sgu_top/12_final/sgu_top
 STA             ?= sta
 
 flat_timing = CORNER=$(1) MODE=$(2) SLICE_NETLIST=$(FINAL_sgu_slice).v TOP_NETLIST=$(FINAL_sgu_top).v \
@@ -89,14 +89,14 @@ flat-timing-fault: $(FAULT_SPEF) $(FINAL_sgu_slice).odb
 # ---- ECO stage ---------------------------------------------------------------
 
 # The ECO stage must find and repair a hold violation made on purpose in a
-# copy of the routed slice, and must leave the clean slice as it was routed.
+# copy of the slice's class checkpoint.
 ECO_FAULT := $(BUILD)/eco-fault/sgu_slice
 eco_stage = DESIGN=sgu_slice BUILD_DIR=$(1) NETLIST=$(NETLIST_sgu_slice) SDC_FILE=$(SDC_sgu_slice) CORE_PERIOD=$(FLOW_PERIOD) \
             VIEWS_DIR=$(SLICE_VIEWS) THREADS=$(PNR_THREADS) CORNER=SS CORNERS="SS FF"
 
 .PHONY: eco-fault eco-clean
 
-eco-fault: $(call checkpoint,sgu_slice,9_route)
+eco-fault: $(call checkpoint,sgu_slice,10_classes)
 	@rm -rf $(ECO_FAULT) && mkdir -p $(ECO_FAULT)
 	@$(call eco_stage,$(BUILD)/sgu_slice) DAMAGED_DIR=$(ECO_FAULT) \
 	  $(PNR) tests/faults/fast_hold_buffers.tcl > $(ECO_FAULT)/damage.log 2>&1 \
@@ -104,20 +104,22 @@ eco-fault: $(call checkpoint,sgu_slice,9_route)
 	@grep '^damage:' $(ECO_FAULT)/damage.log
 	@$(call eco_stage,$(ECO_FAULT)) $(PNR) flow/eco.tcl > $(ECO_FAULT)/eco.log 2>&1 \
 	  || { tail -n 20 $(ECO_FAULT)/eco.log; exit 1; }
-	@cat $(ECO_FAULT)/10_eco/eco.rpt
+	@cat $(ECO_FAULT)/11_eco/eco.rpt
 	@awk '$$1 == "routed" && $$0 ~ /failing ends: setup [0-9]+, hold [1-9]/ {found = 1} \
 	      $$1 == "repaired" && $$0 ~ /failing ends: setup 0, hold 0; slew 0, capacitance 0, fanout 0/ {fixed = 1} \
-	      END {exit !(found && fixed)}' $(ECO_FAULT)/10_eco/eco.rpt \
+	      END {exit !(found && fixed)}' $(ECO_FAULT)/11_eco/eco.rpt \
 	  || { echo "the ECO stage did not find and repair the hold violation"; exit 1; }
 	@echo "the ECO stage found and repaired the hold violation"
 
-eco-clean: $(call checkpoint,sgu_slice,10_eco)
-	@grep -q '^eco: nothing to repair' $(BUILD)/sgu_slice/10_eco/eco.log \
+# The ECO repairs only, so on a slice that meets every bound after its class
+# stage it must change nothing.
+eco-clean: $(call checkpoint,sgu_slice,11_eco)
+	@grep -q '^eco: nothing to repair' $(BUILD)/sgu_slice/11_eco/eco.log \
 	  || { echo "the ECO stage changed the clean slice"; exit 1; }
-	@diff <(grep -v '^#\|^DATE' $(BUILD)/sgu_slice/9_route/sgu_slice.def) \
-	      <(grep -v '^#\|^DATE' $(BUILD)/sgu_slice/10_eco/sgu_slice.def) > /dev/null \
+	@diff <(grep -v '^#\|^DATE' $(BUILD)/sgu_slice/10_classes/sgu_slice.def) \
+	      <(grep -v '^#\|^DATE' $(BUILD)/sgu_slice/11_eco/sgu_slice.def) > /dev/null \
 	  || { echo "the ECO stage changed the clean slice's DEF"; exit 1; }
-	@echo "the ECO stage left the clean slice as routed"
+	@echo "the ECO stage left the clean slice as its class stage left it"
 
 # ---- Macros of the unit ------------------------------------------------------
 

@@ -18,12 +18,12 @@ proc bus {name} {
   return [regsub {\[\d+\]$} $name {}]
 }
 
-set stage      [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "11_final"}]
+set stage      [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "12_final"}]
 set causes_dir [expr {[info exists ::env(CAUSES_DIR)] ? $::env(CAUSES_DIR)
                       : "[file dirname $build_dir]/causes"}]
 set stages     [expr {[info exists ::env(LAYOUT_STAGES)] ? $::env(LAYOUT_STAGES)
                       : {2_floorplan 3_power_grid 4_scan_swap 5_global_place 6_scan_stitch
-                         7_detail_place 8_clock_tree 9_route 10_eco 11_final}}]
+                         7_detail_place 8_clock_tree 9_route 11_eco 12_final}}]
 set last [lsearch -exact $stages $stage]
 if {$last < 0} {
   fail "stage $stage is not a layout stage"

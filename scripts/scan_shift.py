@@ -113,7 +113,7 @@ def main():
     parser.add_argument("level", choices=["sgu_slice", "sgu_top"])
     parser.add_argument("--build", default="build")
     parser.add_argument("--out")
-    parser.add_argument("--stage", default="11_final",
+    parser.add_argument("--stage", default="12_final",
                         help="layout stage whose netlists are shifted")
     parser.add_argument("--break-chain", type=int, metavar="CHAIN",
                         help="rewire one SI pin of this slice chain and require the failure")

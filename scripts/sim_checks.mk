@@ -12,7 +12,7 @@ export SIM_RUN SIM_THREADS
 # The chain tables of the stitch stage come with the netlists. The final
 # netlists are shifted, and CI, which builds the slice only to placement,
 # names the placed ones.
-SCAN_STAGE            ?= 11_final
+SCAN_STAGE            ?= 12_final
 SCAN_INPUTS_sgu_slice := $(BUILD)/sgu_slice/$(SCAN_STAGE)/sgu_slice.v
 SCAN_INPUTS_sgu_top   := $(SCAN_INPUTS_sgu_slice) $(BUILD)/sgu_top/$(SCAN_STAGE)/sgu_top.v
 

@@ -16,8 +16,8 @@ grade = "909"
 
 [files]
 synth = "build/sgu_slice/1_synth/sgu_slice.v"
-def   = "build/sgu_slice/11_final/sgu_slice.def"
-gds   = "build/sgu_slice/11_final/sgu_slice.gds"
+def   = "build/sgu_slice/12_final/sgu_slice.def"
+gds   = "build/sgu_slice/12_final/sgu_slice.gds"
 
 # ---- Macros -----------------------------------------------------------------
 
@@ -71,7 +71,7 @@ needs   = ["build/sgu_slice/7_detail_place/sgu_slice.def"]
 
 [[fault]]
 name    = "scan_chain_broken"
-build   = "python3 tests/faults/break_scan_chain.py build 11_final 2"
-command = "python3 scripts/scan_shift.py sgu_slice --build build --stage 11_final --out build/sim/scan_sgu_slice"
+build   = "python3 tests/faults/break_scan_chain.py build 12_final 2"
+command = "python3 scripts/scan_shift.py sgu_slice --build build --stage 12_final --out build/sim/scan_sgu_slice"
 says    = "shift check failed"
-needs   = ["build/sgu_slice/11_final/sgu_slice.v"]
+needs   = ["build/sgu_slice/12_final/sgu_slice.v"]

@@ -16,8 +16,8 @@ grade = "909"
 
 [files]
 synth = "build/sgu_top/1_synth/sgu_top.v"
-def   = "build/sgu_top/11_final/sgu_top.def"
-gds   = "build/sgu_top/11_final/sgu_top.gds"
+def   = "build/sgu_top/12_final/sgu_top.def"
+gds   = "build/sgu_top/12_final/sgu_top.gds"
 
 # ---- Port drive and load ----------------------------------------------------
 # Every port, scan included, with the drive and load of the surrounding core's
@@ -43,7 +43,7 @@ model = ["models/fakeregfile_128x64.v"]
 [[macro]]
 name = "sgu_slice"
 lef  = "build/sgu_slice/views/sgu_slice.lef"
-gds  = "build/sgu_slice/11_final/sgu_slice.gds"
+gds  = "build/sgu_slice/12_final/sgu_slice.gds"
 report = "build/signoff/sgu_slice-$grade/report.json"
 lib  = { slow = "build/sgu_slice/views/sgu_slice_SS.lib", typical = "build/sgu_slice/views/sgu_slice_TT.lib", fast = "build/sgu_slice/views/sgu_slice_FF.lib" }
 
@@ -120,14 +120,14 @@ says    = "value base changed in the cycle before a request load"
 
 [[fault]]
 name    = "parasitics_fifty_times"
-build   = "awk '/^\\*CAP/ {cap = 1} /^\\*(RES|END)/ {cap = 0} cap && $1 ~ /^[0-9]+$/ {$NF = $NF * 50} {print}' build/sgu_top/11_final/sgu_top.spef > build/sgu_top/11_final/damaged.spef && mv build/sgu_top/11_final/damaged.spef build/sgu_top/11_final/sgu_top.spef"
-command = "make -o build/sgu_slice/11_final/sgu_slice.odb -o build/sgu_top/11_final/sgu_top.odb flat-timing FLAT_CORNERS=SS FLAT_MODES=func"
+build   = "awk '/^\\*CAP/ {cap = 1} /^\\*(RES|END)/ {cap = 0} cap && $1 ~ /^[0-9]+$/ {$NF = $NF * 50} {print}' build/sgu_top/12_final/sgu_top.spef > build/sgu_top/12_final/damaged.spef && mv build/sgu_top/12_final/damaged.spef build/sgu_top/12_final/sgu_top.spef"
+command = "make -o build/sgu_slice/12_final/sgu_slice.odb -o build/sgu_top/12_final/sgu_top.odb flat-timing FLAT_CORNERS=SS FLAT_MODES=func"
 says    = "FAIL setup slack"
-needs   = ["build/sgu_top/11_final/sgu_top.spef", "build/sgu_top/11_final/sgu_top.v", "build/sgu_top/11_final/sgu_top.odb", "build/sgu_slice/11_final/sgu_slice.spef", "build/sgu_slice/11_final/sgu_slice.v", "build/sgu_slice/11_final/sgu_slice.odb"]
+needs   = ["build/sgu_top/12_final/sgu_top.spef", "build/sgu_top/12_final/sgu_top.v", "build/sgu_top/12_final/sgu_top.odb", "build/sgu_slice/12_final/sgu_slice.spef", "build/sgu_slice/12_final/sgu_slice.v", "build/sgu_slice/12_final/sgu_slice.odb"]
 
 [[fault]]
 name    = "top_scan_chain_broken"
-build   = "python3 tests/faults/break_scan_chain.py build 11_final 1"
-command = "python3 scripts/scan_shift.py sgu_top --build build --stage 11_final --out build/sim/scan_sgu_top"
+build   = "python3 tests/faults/break_scan_chain.py build 12_final 1"
+command = "python3 scripts/scan_shift.py sgu_top --build build --stage 12_final --out build/sim/scan_sgu_top"
 says    = "shift check failed"
-needs   = ["build/sgu_slice/11_final/sgu_slice.v", "build/sgu_top/11_final/sgu_top.v"]
+needs   = ["build/sgu_slice/12_final/sgu_slice.v", "build/sgu_top/12_final/sgu_top.v"]

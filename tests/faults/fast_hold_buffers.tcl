@@ -6,7 +6,7 @@
 # The damaged database must fail hold, so that the ECO stage has a
 # violation to find and repair.
 source flow/common.tcl
-open_stage 9_route
+open_stage 10_classes
 set ::clock_tree_built 1
 setup_design
 set_propagated_clock [all_clocks]
@@ -42,11 +42,11 @@ if {![llength $chains]} {
   error "no hold buffer to swap"
 }
 
-file mkdir $::env(DAMAGED_DIR)/9_route
+file mkdir $::env(DAMAGED_DIR)/10_classes
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(DAMAGED_DIR)/9_route/routed.spef
+write_spef $::env(DAMAGED_DIR)/10_classes/routed.spef
 foreach each $corners {
-  read_spef -corner $each $::env(DAMAGED_DIR)/9_route/routed.spef
+  read_spef -corner $each $::env(DAMAGED_DIR)/10_classes/routed.spef
 }
 set swapped {}
 foreach entry [lsort -integer -decreasing -index 0 $chains] {
@@ -91,4 +91,4 @@ puts [format "damage: clock buffers %s swapped to RVT, worst hold slack %.1f ps"
 if {$hold >= 0} {
   error "the damaged database still meets hold"
 }
-write_db $::env(DAMAGED_DIR)/9_route/$design.odb
+write_db $::env(DAMAGED_DIR)/10_classes/$design.odb
