@@ -52,7 +52,7 @@ crosstalk_table = awk ' \
   }' $(1)
 
 .PHONY: crosstalk crosstalk-fault
-crosstalk: $(BUILD)/sgu_slice/11_final/sgu_slice.odb $(BUILD)/sgu_top/11_final/sgu_top.odb $(foreach corner,SS FF,$(BUILD)/sgu_slice/views/sgu_slice_$(corner).lib)
+crosstalk: $(BUILD)/sgu_slice/12_final/sgu_slice.odb $(BUILD)/sgu_top/12_final/sgu_top.odb $(foreach corner,SS FF,$(BUILD)/sgu_slice/views/sgu_slice_$(corner).lib)
 	@mkdir -p $(CROSSTALK_DIR)
 	@rm -f $(CROSSTALK_DIR)/*.txt $(CROSSTALK_DIR)/crosstalk.rpt
 	@for read in $(CROSSTALK_READS); do echo $$read | tr _ ' '; done \
@@ -66,7 +66,7 @@ crosstalk: $(BUILD)/sgu_slice/11_final/sgu_slice.odb $(BUILD)/sgu_top/11_final/s
 
 # The shift reading of the slice with every clock gate stopped must leave
 # registers unclocked and fail the table.
-crosstalk-fault: $(BUILD)/sgu_slice/11_final/sgu_slice.odb
+crosstalk-fault: $(BUILD)/sgu_slice/12_final/sgu_slice.odb
 	@mkdir -p $(CROSSTALK_DIR)/fault
 	@$(call crosstalk_session,slice,shift,FF,$(CROSSTALK_DIR)/fault/slice_shift_FF.txt,FAULT=gates_blocked) \
 	  > $(CROSSTALK_DIR)/fault/slice_shift_FF.log 2>&1
