@@ -133,30 +133,50 @@ equiv-top:   $(BUILD)/sgu_top/equiv/proved
 # ---- Views and sign-off -----------------------------------------------------
 views: views-slice
 
-# Both levels to GDS, the sign-off of each level at each grade and the
-# project's own checks. The timing checks run at each grade on the same
-# layout. A failure of one is reported and the rest still run.
-OWN_CHECKS := check-floorplan-slice check-floorplan-top check-floorplan-fault \
-              scan-shift four-state four-state-netlist four-state-fault \
-              flat-timing-fault eco-clean eco-fault model-accuracy model-accuracy-fault \
-              macro-table macro-table-fault pin-check pin-check-fault \
-              port-timing-fault grade-designs grade-designs-fault
-GRADE_CHECKS := flat-timing port-timing
+# Own checks that read a routed layout run in every layout build, so that a
+# failing one is seen in each run. Their results go to layout_checks.txt.
+LAYOUT_CHECKS := eco-clean eco-fault check-floorplan-slice check-floorplan-top check-floorplan-fault \
+                 scan-shift four-state-netlist flat-timing-fault macro-table macro-table-fault \
+                 pin-check pin-check-fault hold-budget hold-budget-fault \
+                 model-accuracy model-accuracy-fault port-timing-fault
+GRADE_CHECKS  := flat-timing port-timing
+OWN_CHECKS    := four-state four-state-fault grade-designs grade-designs-fault
 
 # The checks are called through another name for make, so that make -n lists
 # the recipe and runs none of it.
 own_check_make = $(MAKE)
 
+.PHONY: layout layout-checks
+
+layout: final-slice views-slice final-top views
+	@$(own_check_make) --no-print-directory layout-checks
+
+layout-checks:
+	@rm -f $(BUILD)/layout_checks.txt; status=0; \
+	for check in $(LAYOUT_CHECKS); do \
+	  if $(own_check_make) --no-print-directory $$check; then result=pass; else result=FAIL; status=1; fi; \
+	  echo "$$result $$check" >> $(BUILD)/layout_checks.txt; \
+	done; \
+	for grade in $(GRADES); do for check in $(GRADE_CHECKS); do \
+	  if $(own_check_make) --no-print-directory $$check GRADE=$$grade; then result=pass; else result=FAIL; status=1; fi; \
+	  echo "$$result $$check GRADE=$$grade" >> $(BUILD)/layout_checks.txt; \
+	done; done; \
+	cat $(BUILD)/layout_checks.txt; exit $$status
+
+# Both levels to GDS, the sign-off of each level at each grade and the
+# project's own checks. The timing checks run at each grade on the same
+# layout. A failure of one is reported and the rest still run.
 signoff: final-slice views-slice final-top views
 	@status=0; \
+	$(own_check_make) --no-print-directory layout-checks || status=1; \
 	for grade in $(GRADES); do for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -D grade=$$grade || status=1; \
 	done; done; \
-	for check in $(OWN_CHECKS); do $(own_check_make) --no-print-directory $$check || status=1; done; \
-	for grade in $(GRADES); do for check in $(GRADE_CHECKS); do \
-	  $(own_check_make) --no-print-directory $$check GRADE=$$grade || status=1; \
-	done; done; \
-	exit $$status
+	for check in $(OWN_CHECKS); do \
+	  if $(own_check_make) --no-print-directory $$check; then result=pass; else result=FAIL; status=1; fi; \
+	  echo "$$result $$check" >> $(BUILD)/layout_checks.txt; \
+	done; \
+	cat $(BUILD)/layout_checks.txt; echo "make signoff exit status $$status"; exit $$status
 
 # The 833 ps design files are generated from the 909 ps ones, and must equal
 # what the generator writes.
