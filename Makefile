@@ -75,6 +75,7 @@ include scripts/causes.mk
 include scripts/ports.mk
 include scripts/classes.mk
 include tools/crosstalk.mk
+include scripts/spares.mk
 
 # ---- Content stamps ---------------------------------------------------------
 # A stage reruns when the content of its inputs changes, not their dates. Its
@@ -137,7 +138,7 @@ views: views-slice
 # failing one is seen in each run. Their results go to layout_checks.txt.
 LAYOUT_CHECKS := eco-clean eco-fault check-floorplan-slice check-floorplan-top check-floorplan-fault \
                  scan-shift four-state-netlist flat-timing-fault macro-table macro-table-fault \
-                 pin-check pin-check-fault hold-budget hold-budget-fault \
+                 pin-check pin-check-fault hold-budget hold-budget-fault spare-reach spare-reach-fault \
                  model-accuracy model-accuracy-fault port-timing-fault
 GRADE_CHECKS  := flat-timing port-timing
 OWN_CHECKS    := four-state four-state-fault grade-designs grade-designs-fault

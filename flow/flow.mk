@@ -37,7 +37,7 @@ previous_12_final       := 11_eco
 FINAL_STAGE := 12_final
 
 more_inputs_2_floorplan    := flow/pins/sgu_slice.tcl flow/pins/sgu_top.tcl
-more_inputs_5_global_place := flow/crossing_region.tcl
+more_inputs_5_global_place := flow/crossing_region.tcl flow/spare_cells.tcl flow/spare_sites.py
 more_inputs_8_clock_tree   := flow/clock_trunk.tcl flow/clock_balance.tcl flow/scan_reorder.tcl
 more_inputs_9_route        := flow/coupling_rules.tcl
 more_inputs_10_classes     := flow/clock_balance.tcl flow/coupling_rules.tcl flow/routed_edits.tcl

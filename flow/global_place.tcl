@@ -19,6 +19,12 @@ if {[info exists crossing_apb_cells]} {
 global_placement -timing_driven -routability_driven -density $place_density \
   -keep_resize_below_overflow $place_keep_resize
 
+# ---- Spare cells ---------------------------------------------------------------
+
+if {[info exists spare_units]} {
+  source $flow_dir/spare_cells.tcl
+}
+
 # ---- Checks ------------------------------------------------------------------
 
 check_macros

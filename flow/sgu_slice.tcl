@@ -79,6 +79,29 @@ set scan_chains {
 }
 set scan_edge north
 
+# ---- Spare cells -------------------------------------------------------------
+
+# One group holds what a register bit's change takes: 4 scan flops, 4 NAND2,
+# 4 NOR2, 2 AOI22, 2 OAI22, 4 XOR2, 4 inverters, 2 buffers and 2 hold-delay
+# cells, with a tie-high and a tie-low cell for its tied inputs.
+set spare_mix {
+  flop  4  nand2 4  nor2 4  aoi22 2  oai22 2  xor2 4  inv 4  buf 2  delay 2
+}
+set spare_masters {
+  flop  SDFHx1_ASAP7_75t_R
+  nand2 NAND2x1_ASAP7_75t_R
+  nor2  NOR2x1_ASAP7_75t_R
+  aoi22 AOI22x1_ASAP7_75t_R
+  oai22 OAI22x1_ASAP7_75t_R
+  xor2  XOR2x1_ASAP7_75t_R
+  inv   INVx1_ASAP7_75t_R
+  buf   BUFx2_ASAP7_75t_R
+  delay {HB1xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+}
+set spare_units   {u_tracker. u_expansion. u_run_merge. u_value_return. u_drain. u_status. u_work_queue.}
+set spare_reach   20.0
+set spare_anchors {}
+
 # ---- Clock tree --------------------------------------------------------------
 
 # The slice keeps 250 ps of insertion at the slow corner and a share of the

@@ -106,6 +106,29 @@ set crossing_ports         {apb_*}
 set crossing_region_width  25.0
 set crossing_region_margin 2.0
 
+# ---- Spare cells -------------------------------------------------------------
+
+# One group holds what a register bit's change takes: 4 scan flops, 4 NAND2,
+# 4 NOR2, 2 AOI22, 2 OAI22, 4 XOR2, 4 inverters, 2 buffers and 2 hold-delay
+# cells, with a tie-high and a tie-low cell for its tied inputs.
+set spare_mix {
+  flop  4  nand2 4  nor2 4  aoi22 2  oai22 2  xor2 4  inv 4  buf 2  delay 2
+}
+set spare_masters {
+  flop  SDFHx1_ASAP7_75t_R
+  nand2 NAND2x1_ASAP7_75t_R
+  nor2  NOR2x1_ASAP7_75t_R
+  aoi22 AOI22x1_ASAP7_75t_R
+  oai22 OAI22x1_ASAP7_75t_R
+  xor2  XOR2x1_ASAP7_75t_R
+  inv   INVx1_ASAP7_75t_R
+  buf   BUFx2_ASAP7_75t_R
+  delay {HB1xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+}
+set spare_units   {u_core_regs. u_apb_regs. u_row_walker. u_desc_intake. u_dealer. g_lane g_head}
+set spare_reach   25.0
+set spare_anchors {u_row_walker. 3 u_core_regs. 3}
+
 # ---- Clock tree --------------------------------------------------------------
 
 # The core clock enters at the north-west corner. A trunk takes it to a
