@@ -139,6 +139,7 @@ views: views-slice
 LAYOUT_CHECKS := eco-clean eco-fault check-floorplan-slice check-floorplan-top check-floorplan-fault \
                  scan-shift four-state-netlist flat-timing-fault macro-table macro-table-fault \
                  pin-check pin-check-fault hold-budget hold-budget-fault spare-reach spare-reach-fault \
+                 revision-pairs revision-pairs-fault \
                  model-accuracy model-accuracy-fault port-timing-fault
 GRADE_CHECKS  := flat-timing port-timing
 OWN_CHECKS    := four-state four-state-fault grade-designs grade-designs-fault

@@ -23,6 +23,7 @@
     "rtl/top/sgu_desc_intake.sv",
     "rtl/top/sgu_head_fifo.sv",
     "rtl/top/sgu_lane.sv",
+    "rtl/top/sgu_metal_rev.sv",
     "rtl/top/sgu_row_walker.sv",
     "rtl/top/sgu_rowptr_buffer.sv",
     "rtl/top/sgu_slice_head.sv",

@@ -266,7 +266,7 @@ The APB port follows the AMBA APB protocol with ``apb_strb`` and
 =======  ===============  ======  ======  ===========  =================================================
 Offset   Name             Access  Domain  Reset        Contents
 =======  ===============  ======  ======  ===========  =================================================
-0x000    ``ID``           RO      pclk    0x53470100   identification
+0x000    ``ID``           RO      pclk    0x53470100   identification and metal revision (section 7.1)
 0x004    ``CTRL``         RW      pclk    0x00000000   bit 0 ``PAUSE``: hold ``desc_ready`` low
 0x008    ``SCRATCH``      RW      pclk    0x00000000   free for software
 0x010    ``STATUS``       RO      clk     0x00000002   bit 0 ``BUSY`` (a descriptor runs), bit 1 ``IDLE`` (all slices idle)
@@ -292,6 +292,25 @@ completes in its first access cycle with ``apb_slverr`` high and read data
 seen completes with ``apb_slverr`` high, and both halves of the handshake
 return to idle. The cycle in which it completes is free. The access in the first
 ``pclk`` cycle after the core domain leaves reset completes normally.
+
+7.1 Identification and metal revision
+-------------------------------------
+
+``ID[7:0]`` is the metal revision, and ``ID[31:8]`` identifies the block.
+The table gives the fields of ``ID`` in release 1.4.
+
+=====  ========  ============================================
+Bits   Value     Set by
+=====  ========  ============================================
+31:8   0x534701  base layers
+7:0    0x00      metal revision, one tie cell pair for each bit
+=====  ========  ============================================
+
+Each bit of the metal revision is driven by a tie-high and a tie-low cell
+placed side by side. One of the two is connected to the bit and the output of
+the other is left open. A metal revision sets a bit by moving its connection
+to the other cell with metal and via changes alone. Only bits 7:0 may be
+changed by a metal revision, because bits 31:8 are fixed by the base layers.
 
 8. Slice ports
 ==============

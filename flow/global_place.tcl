@@ -25,6 +25,40 @@ if {[info exists spare_units]} {
   source $flow_dir/spare_cells.tcl
 }
 
+# ---- Metal revision ------------------------------------------------------------
+
+# The revision's tie cells stay through repair, the open ones too. The placer
+# puts an open tie anywhere, so each bit's open tie is moved beside its
+# connected one, where a metal change can reach it with a short wire.
+if {[info exists revision_cells]} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[string match $revision_cells [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach high [$block getInsts] {
+    set name [$high getName]
+    if {![string match $revision_cells $name] || ![string match *.u_high $name]} {
+      continue
+    }
+    set low [$block findInst "[string range $name 0 end-6]u_low"]
+    set pair [list $high $low]
+    foreach iterm [$low getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" &&
+          [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        set pair [list $low $high]
+      }
+    }
+    lassign $pair connected open
+    lassign [$connected getLocation] x y
+    $open setLocation [expr {$x + [[$connected getMaster] getWidth]}] $y
+    $open setPlacementStatus PLACED
+    puts "metal revision: [$open getName] beside [$connected getName]"
+  }
+}
+
 # ---- Checks ------------------------------------------------------------------
 
 check_macros

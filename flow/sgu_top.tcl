@@ -128,6 +128,7 @@ set spare_masters {
 set spare_units   {u_core_regs. u_apb_regs. u_row_walker. u_desc_intake. u_dealer. g_lane g_head}
 set spare_reach   25.0
 set spare_anchors {u_row_walker. 3 u_core_regs. 3}
+set revision_cells {u_apb_regs.u_metal_rev.*}
 
 # ---- Clock tree --------------------------------------------------------------
 

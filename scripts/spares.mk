@@ -96,3 +96,27 @@ $(eval $(call spare_picture_rule,sgu_top,1600))
 $(eval $(call spare_picture_rule,sgu_slice,800))
 
 spare-pictures: $(BUILD)/sgu_top/spares.png $(BUILD)/sgu_slice/spares.png
+
+# ---- Metal revision ---------------------------------------------------------
+
+.PHONY: revision-pairs revision-pairs-fault
+
+revision-pairs: $(call final_file,sgu_top,def)
+	@mkdir -p $(SPARES)
+	@python3 scripts/revision_pairs.py $< | tee $(SPARES)/revision_pairs.log; exit $${PIPESTATUS[0]}
+
+# A copy with bit 3's high tie moved 10 um to the east must fail.
+REVISION_FAULT_DEF := $(SPARES)/fault/sgu_top_revision.def
+
+$(REVISION_FAULT_DEF): $(call final_file,sgu_top,def)
+	@mkdir -p $(@D)
+	@awk '$$1 == "-" && $$2 ~ /u_metal_rev\.g_bit\\\[3\\\]\.u_high$$/ { moved = 1; \
+	       for (i = 4; i < NF; i++) if ($$i == "(") { $$(i + 1) += 10000; break } } \
+	     { print } END { exit !moved }' $< > $@ \
+	  || { echo "no tie cell of bit 3 to move"; rm -f $@; exit 1; }
+
+revision-pairs-fault: $(REVISION_FAULT_DEF)
+	@if python3 scripts/revision_pairs.py $< > $(SPARES)/fault/revision.log 2>&1; then \
+	  echo "the revision pair check passed a tie moved away"; exit 1; fi
+	@grep '^FAIL bit 3:' $(SPARES)/fault/revision.log
+	@echo "the revision pair check rejects a tie moved away"

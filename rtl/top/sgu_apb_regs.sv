@@ -44,6 +44,7 @@ module sgu_apb_regs (
   logic        select_local;
   logic        select_core;
   logic [2:0]  core_select;
+  logic [7:0]  metal_revision;
   logic [31:0] local_read;
   logic [31:0] byte_mask;
 
@@ -63,6 +64,14 @@ module sgu_apb_regs (
 
   assign access = apb_sel & apb_enable;
 
+  // ---- Metal revision -------------------------------------------------------
+
+  sgu_metal_rev #(
+    .REVISION (ID_VALUE[7:0])
+  ) u_metal_rev (
+    .revision (metal_revision)
+  );
+
   // ---- Address decode -------------------------------------------------------
 
   assign select_id      = apb_addr == 12'h000;
@@ -75,7 +84,7 @@ module sgu_apb_regs (
   always_comb begin
     local_read = '0;
     if (select_id)
-      local_read = ID_VALUE;
+      local_read = {ID_VALUE[31:8], metal_revision};
     if (select_ctrl)
       local_read = {31'd0, pause_q};
     if (select_scratch)
