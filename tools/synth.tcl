@@ -62,6 +62,13 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# Both ties of every metal revision bit stay, the open one too, so that a
+# metal change can move the bit to its other tie.
+set ties [get_cells -hierarchical -quiet {*u_metal_rev*u_high *u_metal_rev*u_low}]
+if {[llength $ties]} {
+    set_dont_touch $ties
+}
+
 # ---- Synthesis --------------------------------------------------------------
 file mkdir $out/reports
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
