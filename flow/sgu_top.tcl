@@ -127,7 +127,12 @@ set spare_masters {
 }
 set spare_units   {u_core_regs. u_apb_regs. u_row_walker. u_desc_intake. u_dealer. g_lane g_head}
 set spare_reach   25.0
-set spare_anchors {u_row_walker. 3 u_core_regs. 3}
+
+# The planned 16-bit ERROR_ROW change adds 4 flops beside the row number and
+# 4 beside the core registers' copy, and 45 spare cells in all. Three groups
+# are sited on each set of registers, since groups spread over the whole
+# unit left the patch one cell short and 25 um of wire apart (run 50).
+set spare_anchors {u_row_walker.row_number_q 3 u_core_regs.error_row_q 3}
 set revision_cells {u_apb_regs.u_metal_rev.*}
 
 # ---- Clock tree --------------------------------------------------------------

@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
       set box [$inst getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
       set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
-      puts $file "$unit $x $y"
+      puts $file "$name $x $y"
       lappend registers [list $inst $x $y]
       break
     }
@@ -135,6 +135,28 @@ foreach site $sites {
     $inst setPlacementStatus PLACED
     incr index
   }
+  # The legalizer keeps other cells out of a region, so a group sited in one
+  # joins it and stays by the registers it serves.
+  set region_name ""
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$region_name eq "" && [$box xMin] <= $x * $units && $x * $units <= [$box xMax]
+          && [$box yMin] <= $y * $units && $y * $units <= [$box yMax]} {
+        set region_group [lindex [$region getGroups] 0]
+        if {$region_group eq ""} {
+          continue
+        }
+        set region_name [$region getName]
+        foreach inst $cells {
+          $region_group addInst $inst
+        }
+      }
+    }
+  }
+  if {$region_name ne ""} {
+    puts "spare cells: $prefix joins region $region_name"
+  }
+
   puts [format "spare cells: %s at (%.1f, %.1f) um, %d cells, clocked from %s, nearest register %s" \
     $prefix $x $y [llength $cells] [$clock getName] [[lindex $nearest 0] getName]]
   incr group

@@ -13,8 +13,8 @@ def read_registers(path):
     registers = []
     with open(path) as file:
         for line in file:
-            unit, x, y = line.split()
-            registers.append((unit, float(x), float(y)))
+            name, x, y = line.split()
+            registers.append((name, float(x), float(y)))
     return registers
 
 
@@ -48,11 +48,12 @@ def main():
     sites = []
     uncovered = set(range(len(registers)))
 
-    # Anchored units first, each with its least number of groups in reach
-    for unit, count in zip(anchors[0::2], anchors[1::2]):
-        members = [index for index, entry in enumerate(registers) if entry[0] == unit]
+    # Anchored registers first, each set with its least number of groups in
+    # reach. An anchor is a prefix of register names.
+    for anchor, count in zip(anchors[0::2], anchors[1::2]):
+        members = [index for index, entry in enumerate(registers) if entry[0].startswith(anchor)]
         if not members:
-            sys.exit(f"anchor unit {unit} has no register")
+            sys.exit(f"anchor {anchor} has no register")
         while sum(1 for sx, sy in sites
                   if any(math.hypot(registers[m][1] - sx, registers[m][2] - sy) <= reach
                          for m in members)) < int(count):

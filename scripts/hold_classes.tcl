@@ -21,9 +21,10 @@ set block [ord::get_db_block]
 # ---- Cells by kind -------------------------------------------------------------
 
 # The kind follows the name that each step gives its cells. Logic is what
-# synthesis wrote, scan flops included.
+# synthesis wrote, scan flops included. Spares are counted apart.
 set kinds {
   tap         {^TAPCELL|^PHY_|^TAP_}
+  spare       {^spare_}
   fill        {^FILLER}
   clock       {^clkbuf_|^clkload|^delaybuf}
   ports       {^input\d+$|^output\d+$|^scan_(en|mode)_input\d*$}

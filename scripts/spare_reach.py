@@ -151,7 +151,7 @@ def centre(component, macros, units):
 def unit_pattern(unit):
     """A unit name as given (g_lane[*] for every lane) to a match on the hierarchy."""
     text = re.escape(unit).replace(r"\*", r"[^./]*")
-    return re.compile(rf"^{text}[./]")
+    return re.compile(rf"^{text}[./\[]")
 
 
 def registers_and_groups(design, macros):

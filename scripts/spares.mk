@@ -13,8 +13,10 @@ SPARE_REACH_sgu_top   := 25
 SPARE_REACH_sgu_slice := 20
 
 # The widened row register of the next release takes flops in the row walker
-# and in the core registers' copy, so each needs three groups nearby.
-SPARE_RULES_sgu_top   := --groups-near u_row_walker=3 --groups-near u_core_regs=3
+# and in the core registers' copy, so each unit and each of the two
+# registers needs three groups nearby.
+SPARE_RULES_sgu_top   := --groups-near u_row_walker=3 --groups-near u_core_regs=3 \
+                         --groups-near u_row_walker.row_number_q=3 --groups-near u_core_regs.error_row_q=3
 SPARE_RULES_sgu_slice :=
 
 SPARE_LEFS_sgu_slice := $(CELL_LEFS) $(PICTURE_LEFS_sgu_slice)
@@ -33,31 +35,14 @@ spare-reach: $(call final_file,sgu_slice,def) $(call final_file,sgu_top,def)
 	$(call spare_reach,sgu_top,$(call final_file,sgu_top,def)) | tee $(SPARES)/sgu_top_reach.log || status=1; \
 	exit $$status
 
-# The check must fail on a slice without the group nearest the tracker, so
-# that group is taken out of a copy and a register out of reach is required.
-# The group is the one whose centroid is nearest the tracker's registers,
-# both taken at the cells' origins.
+# The check must fail on a copy without one group. The group taken out is
+# the one that alone covers the most registers of the slice's units.
 SPARE_FAULT_DEF := $(SPARES)/fault/sgu_slice.def
 
-$(SPARE_FAULT_DEF): $(call final_file,sgu_slice,def)
+$(SPARE_FAULT_DEF): $(call final_file,sgu_slice,def) scripts/spare_fault.py
 	@mkdir -p $(@D)
-	@awk 'function origin() { for (i = 4; i < NF; i++) if ($$i == "(") { x = $$(i + 1); y = $$(i + 2); return 1 } return 0 } \
-	     FNR == 1 { pass++ } \
-	     pass == 1 && /^END COMPONENTS/ { nextfile } \
-	     pass == 1 && $$1 == "-" && $$2 ~ /^u_tracker\./ && $$3 ~ /^(SDF|DFF|ASYNC_DFF)/ && origin() { tracker_x += x; tracker_y += y; tracker++ } \
-	     pass == 1 && $$1 == "-" && match($$2, /^spare_g[0-9]+_/) && origin() { \
-	       group = substr($$2, 8, RLENGTH - 8); sum_x[group] += x; sum_y[group] += y; cells[group]++ } \
-	     pass == 2 && FNR == 1 { \
-	       if (!tracker) { print "no tracker register" > "/dev/stderr"; exit 1 } \
-	       for (group in cells) { \
-	         distance = (sum_x[group] / cells[group] - tracker_x / tracker) ^ 2 + (sum_y[group] / cells[group] - tracker_y / tracker) ^ 2; \
-	         if (chosen == "" || distance < best) { chosen = group; best = distance } } \
-	       if (chosen == "") { print "no spare group" > "/dev/stderr"; exit 1 } \
-	       print "removed spare group " chosen ", " cells[chosen] " cells" > "/dev/stderr" } \
-	     pass == 2 && /^COMPONENTS [0-9]+ ;/ { $$2 = $$2 - cells[chosen] } \
-	     pass == 2 && $$1 == "-" && index($$2, "spare_g" chosen "_") == 1 { next } \
-	     pass == 2 { print }' $< $< > $@
-	! cmp -s $< $@
+	@python3 scripts/spare_fault.py $< $@ --lefs $(CELL_LEFS) --reach $(SPARE_REACH_sgu_slice) \
+	  --units $(foreach unit,$(SPARE_UNITS_sgu_slice),'$(unit)') || { rm -f $@; exit 1; }
 
 spare-reach-fault: $(SPARE_FAULT_DEF)
 	@if $(call spare_reach,sgu_slice,$<) > $(SPARES)/fault/check.log 2>&1; then \
