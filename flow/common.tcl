@@ -280,6 +280,29 @@ proc guide {name prefix box} {
   puts [format "guide %-10s %5d cells in %s" $name $members $box]
 }
 
+# Each metal revision bit as its connected tie and its open one
+proc revision_pairs {pattern} {
+  set block [ord::get_db_block]
+  set pairs {}
+  foreach high [$block getInsts] {
+    set name [$high getName]
+    if {![string match $pattern $name] || ![string match *.u_high $name]} {
+      continue
+    }
+    set low [$block findInst "[string range $name 0 end-6]u_low"]
+    set pair [list $high $low]
+    foreach iterm [$low getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" &&
+          [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        set pair [list $low $high]
+      }
+    }
+    lappend pairs $pair
+  }
+  return $pairs
+}
+
 proc macro_instances {} {
   set macros {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -28,6 +28,59 @@ repair_setup
 
 detailed_placement
 optimize_mirroring
+
+# Legalizing can part a revision bit's ties, so the open tie goes back into
+# a free site beside its connected one and both are fixed while the
+# legalizer moves the neighbours off them. A site is free of fixed cells,
+# taps and the other bits' ties among them, and lies inside its row.
+if {[info exists revision_cells]} {
+  set block [ord::get_db_block]
+  set pairs [revision_pairs $revision_cells]
+  foreach pair $pairs {
+    [lindex $pair 0] setPlacementStatus FIRM
+  }
+  foreach pair $pairs {
+    lassign $pair connected open
+    set box   [$connected getBBox]
+    set width [[$open getMaster] getWidth]
+    set taken {}
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && $inst ne $connected
+          && [$other yMin] < [$box yMax] && [$box yMin] < [$other yMax]} {
+        lappend taken [list [$other xMin] [$other xMax]]
+      }
+    }
+    set row_span {}
+    foreach row [$block getRows] {
+      set bounds [$row getBBox]
+      if {[$bounds yMin] == [$box yMin] && [$bounds xMin] <= [$box xMin] && [$box xMax] <= [$bounds xMax]} {
+        set row_span [list [$bounds xMin] [$bounds xMax]]
+      }
+    }
+    set site ""
+    foreach step {0 -1 1 -2 2 -3 3} {
+      set x [expr {$step >= 0 ? [$box xMax] + $step * $width : [$box xMin] + $step * $width}]
+      set free [expr {[llength $row_span] && [lindex $row_span 0] <= $x && $x + $width <= [lindex $row_span 1]}]
+      foreach span $taken {
+        if {$x < [lindex $span 1] && [lindex $span 0] < $x + $width} {
+          set free 0
+        }
+      }
+      if {$free} {
+        set site $x
+        break
+      }
+    }
+    if {$site eq ""} {
+      error "metal revision: no free site beside [$connected getName]"
+    }
+    $open setOrient [$connected getOrient]
+    $open setLocation $site [$box yMin]
+    $open setPlacementStatus FIRM
+  }
+  detailed_placement
+}
 check_placement -verbose
 
 # ---- Checks ------------------------------------------------------------------

@@ -37,20 +37,7 @@ if {[info exists revision_cells]} {
       $inst setDoNotTouch 1
     }
   }
-  foreach high [$block getInsts] {
-    set name [$high getName]
-    if {![string match $revision_cells $name] || ![string match *.u_high $name]} {
-      continue
-    }
-    set low [$block findInst "[string range $name 0 end-6]u_low"]
-    set pair [list $high $low]
-    foreach iterm [$low getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isOutputSignal] && $net ne "NULL" &&
-          [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        set pair [list $low $high]
-      }
-    }
+  foreach pair [revision_pairs $revision_cells] {
     lassign $pair connected open
     lassign [$connected getLocation] x y
     $open setLocation [expr {$x + [[$connected getMaster] getWidth]}] $y
