@@ -137,7 +137,8 @@ views: views-slice
 # Own checks that read a routed layout run in every layout build, so that a
 # failing one is seen in each run. Their results go to layout_checks.txt.
 LAYOUT_CHECKS := eco-clean eco-fault check-floorplan-slice check-floorplan-top check-floorplan-fault \
-                 scan-shift four-state-netlist flat-timing-fault macro-table macro-table-fault \
+                 scan-shift four-state-netlist four-state-top-netlist four-state-top-netlist-fault \
+                 flat-timing-fault macro-table macro-table-fault \
                  pin-check pin-check-fault hold-budget hold-budget-fault spare-reach spare-reach-fault \
                  revision-pairs revision-pairs-fault \
                  model-accuracy model-accuracy-fault port-timing-fault

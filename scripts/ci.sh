@@ -80,6 +80,8 @@ step "four-state run rejects a lost reset" make four-state-fault
 
 # ---- Early sign-off of every level at each grade ----------------------------
 step "top synthesis" make synth-top
+step "four-state run of both netlists" make four-state-top-netlist
+step "four-state run rejects a lost revision tie" make four-state-top-netlist-fault
 for grade in 909 833; do
     step "slice early sign-off at ${grade} ps" signoff_run "${logs}/sgu_slice_${grade}_early.log" \
         signoff/sgu_slice.toml -D grade=${grade} --early "$(make -s print-slice-placed-def)" \

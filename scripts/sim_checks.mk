@@ -20,7 +20,7 @@ SCAN_BENCH       := tests/sgu_scan_checker.sv tests/sgu_scan_slice_tb.sv tests/s
 FOUR_STATE_BENCH := tests/sgu_four_state_tb.sv tests/sgu_four_state_memory.sv
 
 .PHONY: scan-shift-slice scan-shift-top scan-shift-fault scan-shift \
-        four-state four-state-netlist four-state-fault sim-checks
+        four-state four-state-netlist four-state-top-netlist four-state-top-netlist-fault four-state-fault sim-checks
 
 # ---- Scan shift -------------------------------------------------------------
 scan-shift-slice: $(SCAN_INPUTS_sgu_slice) $(SCAN_BENCH)
@@ -44,8 +44,15 @@ four-state: $(RTL_sgu_top) $(FOUR_STATE_BENCH)
 four-state-netlist: $(NETLIST_sgu_slice) $(RTL_sgu_top) $(FOUR_STATE_BENCH)
 	BUILD=$(BUILD) OUT=$(SIM_CHECKS)/four_state_netlist scripts/four_state.sh netlist
 
+four-state-top-netlist: $(NETLIST_sgu_slice) $(NETLIST_sgu_top) $(FOUR_STATE_BENCH)
+	BUILD=$(BUILD) OUT=$(SIM_CHECKS)/four_state_top_netlist scripts/four_state.sh top-netlist
+
+# A copy of the top netlist without the tie cell of revision bit 0 must fail.
+four-state-top-netlist-fault: $(NETLIST_sgu_slice) $(NETLIST_sgu_top) $(FOUR_STATE_BENCH)
+	BUILD=$(BUILD) OUT=$(SIM_CHECKS)/four_state_top_netlist_fault scripts/four_state.sh top-netlist-fault
+
 # A copy of the RTL without the reset of the APB state must fail.
 four-state-fault: $(RTL_sgu_top) $(FOUR_STATE_BENCH)
 	BUILD=$(BUILD) OUT=$(SIM_CHECKS)/four_state_fault scripts/four_state.sh fault
 
-sim-checks: scan-shift four-state four-state-netlist four-state-fault
+sim-checks: scan-shift four-state four-state-netlist four-state-top-netlist four-state-top-netlist-fault four-state-fault

@@ -186,10 +186,10 @@ module sgu_four_state_tb;
         check_known("val_req_valid",  32'(val_req_valid),    4);
         check_known("idx_rsp_credit", 32'(idx_rsp_credit),   4);
         check_known("val_rsp_credit", 32'(val_rsp_credit),   4);
-        check_known("work_ready",     32'(dut.work_ready),   4);
-        check_known("head_valid",     32'(dut.head_valid),   4);
-        check_known("stat_idle",      32'(dut.stat_idle),    4);
-        check_known("stat_error",     32'(dut.stat_error),   4);
+        check_known("work_ready",     32'({dut.u_slice3.work_ready, dut.u_slice2.work_ready, dut.u_slice1.work_ready, dut.u_slice0.work_ready}),   4);
+        check_known("head_valid",     32'({dut.u_slice3.head_valid, dut.u_slice2.head_valid, dut.u_slice1.head_valid, dut.u_slice0.head_valid}),   4);
+        check_known("stat_idle",      32'({dut.u_slice3.stat_idle, dut.u_slice2.stat_idle, dut.u_slice1.stat_idle, dut.u_slice0.stat_idle}),    4);
+        check_known("stat_error",     32'({dut.u_slice3.stat_error, dut.u_slice2.stat_error, dut.u_slice1.stat_error, dut.u_slice0.stat_error}),   4);
       end
     end
   end
