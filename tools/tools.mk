@@ -9,7 +9,8 @@ PNR_THREADS   := 4
 EQUIV_THREADS := 4
 
 SYNTH := gatesyn
-PNR   := PNR_SETTINGS=tools/pnr_settings.tcl laypnr -no_splash -threads $(PNR_THREADS) -exit
+PNR   := PNR_SETTINGS=tools/pnr_settings.tcl PNR_VIEW_SETTINGS=tools/pnr_view_settings.tcl \
+         laypnr -no_splash -threads $(PNR_THREADS) -exit
 SIM   := poppy sim
 SIM_RUN := tools/simulate.sh
 EQUIV := tools/equiv.sh
@@ -21,6 +22,7 @@ EQUIV_WALL_SECONDS := 1800
 SYNTH_TOOL_FILES := tools/tools.mk tools/synth.tcl
 EQUIV_TOOL_FILES := tools/tools.mk tools/equiv.sh
 PNR_TOOL_FILES   := tools/pnr_settings.tcl
+PNR_VIEW_FILES   := tools/pnr_view_settings.tcl
 
 # ---- Synthesis --------------------------------------------------------------
 # $(call synthesize,LEVEL) writes the netlist, the stages that guide the
