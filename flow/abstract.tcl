@@ -26,6 +26,14 @@ set ::clock_tree_built 1
 setup_design $views_dir/${design}_view_$corner.sdc
 set_propagated_clock [all_clocks]
 
+# The router hastens an early edge where one signal reaches several inputs
+# of a gate, as a select and its complement do at an AO33 mux. The flat
+# timing and sign-off take each input alone, and the hold arcs must match
+# them, so the tool set's view settings turn that off.
+if {[info exists ::env(PNR_VIEW_SETTINGS)]} {
+  source $::env(PNR_VIEW_SETTINGS)
+}
+
 # ---- Views -------------------------------------------------------------------
 
 # The arcs carry the routed clock tree and the extracted wires. At the top

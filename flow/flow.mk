@@ -94,7 +94,7 @@ $(foreach level,sgu_slice sgu_top,$(foreach stage,$(LAYOUT_STAGES),\
 # several corners loaded every view takes the slow clock to output. The views
 # come from the final slice, so that the top sees its routed clock tree.
 $(SLICE_VIEWS)/inputs_%.sha: $(call checkpoint,sgu_slice,$(FINAL_STAGE)) flow/abstract.tcl \
-    flow/common.tcl flow/sgu_slice.tcl $(SDC_sgu_slice) FORCE
+    flow/common.tcl flow/sgu_slice.tcl $(SDC_sgu_slice) $(PNR_VIEW_FILES) FORCE
 	$(call update_stamp,$* $(FLOW_PERIOD))
 
 .PRECIOUS: $(SLICE_VIEWS)/inputs_%.sha

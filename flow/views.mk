@@ -23,7 +23,7 @@ $(foreach level,$(LEVELS),$(foreach kind,def v spef,\
 # As for the slice, each corner is written in a session of its own. The
 # session also loads the slice views of its corner.
 $(TOP_VIEWS)/inputs_%.sha: $(call checkpoint,sgu_top,$(FINAL_STAGE)) flow/abstract.tcl \
-    flow/common.tcl flow/sgu_top.tcl $(SDC_sgu_top) $(VIEWS_sgu_top) FORCE
+    flow/common.tcl flow/sgu_top.tcl $(SDC_sgu_top) $(VIEWS_sgu_top) $(PNR_VIEW_FILES) FORCE
 	$(call update_stamp,$* $(FINAL_STAGE) $(FLOW_PERIOD))
 
 .PRECIOUS: $(TOP_VIEWS)/inputs_%.sha
