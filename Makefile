@@ -76,6 +76,7 @@ include scripts/ports.mk
 include scripts/classes.mk
 include tools/crosstalk.mk
 include scripts/spares.mk
+include scripts/metal_change.mk
 
 # ---- Content stamps ---------------------------------------------------------
 # A stage reruns when the content of its inputs changes, not their dates. Its
