@@ -664,11 +664,81 @@ same form.
        from run 37 to run 46, since CI does not hold it; the release run
        47 found it.
      - moderate
-     - Not fixed: the check stays in and fails, and release 1.3's ``make
-       signoff`` ends with exit status 2 on it alone. It is to be restated
-       for the class steps (the repair finds nothing to repair, and every
-       standing cell stays where it was routed).
-     - Run 47, failing
+     - Release 1.3 left the check failing, and its ``make signoff`` ended
+       with exit status 2 on it alone. Release 1.4 moves every planned
+       class step into a class stage between routing and the ECO, so the
+       ECO repairs only what the extracted timing finds failing. The check
+       compares the class stage's DEF with the ECO's, unchanged in its
+       strictness, and every own check that reads a routed layout runs in
+       each layout build (``make layout``).
+     - Run 47, failing; runs 49 and 51, passing (the slice's ECO reports
+       nothing to repair)
+   * - L50
+     - A spare group sited inside the crossing region was pushed 6.5 um
+       out of it by the legalizer, which keeps every cell that is not a
+       member out of a region, and 4 of the 76 APB registers were left
+       25.6 um from the nearest group, over the 25 um reach.
+     - moderate
+     - A group sited inside a placement region joins that region's group
+       (the crossing region and the lanes' regions).
+     - Run 49, failing; run 51, ``make spare-reach`` passes (worst APB
+       register at 16.2 um)
+   * - L51
+     - The first ``spare-reach-fault`` removed the slice group nearest the
+       tracker's centroid. The slice's groups overlap, so every register
+       stayed in reach and the check could not fail on that copy.
+     - moderate
+     - The fault removes the group that alone covers the most registers of
+       the slice's units (234 registers in run 51), and the check must fail
+       on the copy.
+     - Runs 49 and 51, ``make spare-reach-fault``
+   * - L52
+     - The placer leaves an open tie cell of the metal revision wherever
+       its empty net takes it (up to 160 um from its pair), and
+       legalizing then parted bit 5's ties by a row and 1.0 um. A first
+       fix put two fixed ties on one site.
+     - moderate
+     - After global placement the open tie is moved beside its connected
+       one. After legalizing, every connected tie is fixed, the open one
+       takes the nearest free site beside it in the same row and is
+       fixed, and the neighbours are legalized round them.
+     - Run 51, ``make revision-pairs`` (all 8 bits abut) and its fault
+   * - L53
+     - The top netlist holds the metal revision's tie cells, but no
+       four-state run read it, because the testbench read four of the
+       top's internal buses that the netlist does not keep.
+     - moderate
+     - The testbench reads those buses at the slice ports, and
+       ``four-state-top-netlist`` runs both synthesized netlists. Its
+       fault removes the tie of revision bit 0 and must read ``ID`` as
+       5347010X.
+     - Run 51, passing, and its fault failing as required
+   * - L54
+     - The top's Liberty view reads the hold of ``rowptr_valid`` at SS
+       12.6 ps more pessimistic than flat timing, over the 6.5 ps limit of
+       the view accuracy check (run 49: 8.2 ps, and ``desc`` at FF 4.8 ps
+       over 2.8 ps). Every other row is within 0.3 ps.
+     - moderate
+     - The router times inputs of one gate that carry one signal as
+       switching together, which hastened the row-pointer buffer's AO33
+       muxes (a select and its complement) by about 8 ps each on early
+       edges, and made another endpoint the worst in the view writer. Flat
+       timing and the sign-off take each input alone. The view sessions
+       now turn that off; the layout stages keep it, which only makes their
+       hold repair pessimistic.
+     - Run 51: ``make model-accuracy`` passes, the row within 0.2 ps
+   * - L55
+     - The metal trial is held to its four checks alone. Its patch's worst
+       endpoints read +21.4 and +27.0 ps in the trial's own timing at
+       833 ps, with margins set on one layout; the fast libraries that the
+       trial's own timing reads lack the XOR2x1 A to Y arc (2 XOR2 in the
+       patch); the router reported a loop that it does not count
+       (DRT-9951).
+     - moderate
+     - None in this release, which does not change function. The next
+       release's change signs off in full on its own layout; flat timing
+       reads libraries that have the arc.
+     - Run 52; open
 
 3. Review of the 1.2 GHz grade plan
 ===================================
@@ -847,3 +917,83 @@ last column names the run that covers each finding.
        stays unmet (README).
      - Flat skew of runs 22 to 29 and 44; 95 ps aim not met
 
+
+6. Review of the spare-cell plan
+================================
+
+The plan for spare cells, the metal revision and the repair-only ECO
+(architecture, section 12) was reviewed before the work began, and the plan
+was changed (findings Y1 to Y5). The last column names the run that covers
+each finding and its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Y1
+     - A spare flop with its clock pin tied low is an unclocked register,
+       which the flow's constraint check and the sign-off's
+       ``constrained`` check reject, and joining a tied clock pin to a
+       routed leaf later adds load with little skew left under 100 ps.
+     - serious
+     - Spare flops are created on the clock net of their nearest register,
+       so the tree builder hangs them on a leaf beside their group. No clock
+       pin is tied. The gates' constant outputs needed no structure entry.
+     - Run 48 (one group in release 1.3's slice: ``structure``, ``equiv``,
+       ``rtl``, ``constrained`` and ``clocks`` pass with no entry); run 51,
+       sign-off of both levels; flat skew at SS 91.6 ps
+   * - Y2
+     - Spare flops outside the scan chains fail the project's scan check
+       and the stitch, and a reset flop would break full scan.
+     - serious
+     - Spare flops are the design's SDFH scan flops, created after global
+       placement and before the stitch, stitched by location, with data
+       inputs tied low. Resets of a change are made in spare gates.
+     - Run 51: every flop with a scan twin is on a chain; slice chains of
+       1,189 flops (11 spares each) and top chains of 2,193, 2,192, 2,192
+       and 82 shift in ``make scan-shift``
+   * - Y3
+     - Moving the named hold padding ahead of the ECO lets the top's ECO
+       remove it, since the hold rebuild there removes every hold cell
+       that is not kept, and the routed clock balance moves the branches
+       after the padding was sized.
+     - serious
+     - At the top the class stage runs the routed clock balance and the
+       hold rebuild first, then the rules and the padding. The ECO opens
+       the class checkpoint and only repairs.
+     - Run 51: the top's class stage ran the routed clock balance first
+       (both branches within their centre, no buffer added), rebuilt the
+       hold cells (1,268 for 1,032), then ruled 52 nets and padded its
+       hold classes with 296 cells; the ECO found nothing to repair at
+       either level
+   * - Y4
+     - ``eco-clean`` still fails if only the named class steps move, since
+       the ECO also rules the general victims on the drawn wires.
+     - moderate
+     - The drawn-wire general rule moves into the class stage too.
+       ``eco-fault`` damages the class checkpoint and ``eco-clean``
+       compares the class stage's DEF with the ECO's.
+     - Runs 49 and 51: ``eco-clean`` passes, ``eco-fault`` finds and
+       repairs the planted hold violation
+   * - Y5
+     - The spare mix and placement may not hold the 16-bit ``ERROR_ROW``
+       change, and the frozen check is untried.
+     - serious
+     - Groups hold 4 XOR2 and 2 hold-delay cells, and the change is tried
+       on a copy of the final layout before release (runs 50 and 52).
+       The first trial found the groups spread over the units one cell
+       short of the patch, with 25 um between them, so three groups are
+       sited on each register set of the change (L50 to L52 cover the
+       placement). The patch flow rebuilds late single-product nets and
+       chooses taps and spares by slack. On run 51's layout the patch takes
+       46 spare cells in reach, and the frozen check, the equivalence proof,
+       hold (+7.5 ps) and skew (93.0 ps) pass, with flat setup unchanged
+       (+17.3 / +93.3 ps at 833 / 909 ps). An ``except = ["spare*"]`` in
+       the frozen check fails it when no spare moves, so none is listed.
+     - Run 50, failing on the spares' reach; run 52, passing (``make
+       metal-trial``)

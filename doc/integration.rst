@@ -144,17 +144,21 @@ Scan is full and muxed, with 20 chains on ``scan_in[19:0]`` and
 =============  ======  ===============  =======  =========
 Bits           Clock   Contents         Length   Inverts
 =============  ======  ===============  =======  =========
-4k+3 to 4k     clk     slice k          1,178    no
-16, 17         clk     top logic        2,166    no
-18             clk     top logic        2,165    yes
-19             pclk    APB domain       78       no
+4k+3 to 4k     clk     slice k          1,189    yes
+16             clk     top logic        2,193    yes
+17, 18         clk     top logic        2,192    no
+19             pclk    APB domain       82       no
 =============  ======  ===============  =======  =========
 
 Shift runs at 100 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1.
 ``scan_mode`` bypasses the reset synchronizers. The scan flops (SDFH) have
 only a QN output, so each stage inverts, and a chain of odd length gives the
 complement of its input. The chains are ordered by clock leaf inside the
-block, which leaves their lengths and ends as listed.
+block, which leaves their lengths and ends as listed. The chains hold the
+spare flops of release 1.4: 11 in each slice chain, 80 over the top's
+three core chains and 4 on the APB chain, whose group is clocked from
+``pclk`` like the registers beside it. A slice chain is now of odd length
+and inverts.
 
 7. Power and layers
 ===================
@@ -340,3 +344,64 @@ out the top's wires as aggressors of the slice's nets and the chip's wires
 over the block: the top runs no wire on M7 over a slice and 8.6 to 8.7 um
 of M5 at each slice's pins. The estimate is the router's, and the chip's
 timer may read other figures.
+
+13. Spare cells, metal revision and changes from release 1.3
+=============================================================
+
+Release 1.4 keeps release 1.3's logic, outlines, pins (``make pin-check``
+finds every pin and both outlines unchanged), macros, grades, port budgets
+and resets. It adds spare cells and a metal revision, so that a later
+change of function can be made with metal and via layers alone on these
+base layers. Each slice holds 11 groups of 30 spare cells and the top 21,
+named ``spare_gNN_<kind>_<k>``, with their flops in the scan chains
+(section 6). A metal-only change made by the project signs off against this
+release's final layout with the sign-off's frozen-layout check. ``ID[7:0]``
+is the metal revision (interface specification, section 7.1); it reads 0x00
+in this release, so ``ID`` still reads 0x53470100.
+
+The table gives what an integrator sees change.
+
+==========================================  ===================  ===================
+Figure                                      Release 1.3          Release 1.4
+                                            (run 44)             (run 51)
+==========================================  ===================  ===================
+Setup at SS, 909 ps, slice / top / flat     +96.1 / +101.4 /     +104.6 / +107.0 /
+                                            +79.1 ps             +93.3 ps
+Setup at SS, 833 ps, slice / top / flat     +23.5 / +25.4 /      +37.2 / +31.0 /
+                                            +3.1 ps              +17.3 ps
+Hold at FF, slice / top / flat              +8.2 / +6.3 /        +7.5 / +12.0 /
+                                            +8.3 ps              +7.5 ps
+Flat insertion at SS / skew                 280-377 / 97.5 ps    293-386 / 93.0 ps
+Block power, workload, 909 / 833 ps         222.7 / 237.4 mW     223.8 / 238.7 mW
+Static IR drop at 833 ps, slice and top     0.78%, 1.58%         0.99%, 1.59%
+Placed cells of the unit (with taps)        91,611 (101,198)     93,138 (102,725)
+Spare cells of the unit                     none                 1,950
+Hold buffers of the unit                    5,030                5,088
+Scan chain lengths, slice / top core / APB  1,178 / 2,166,       1,189 / 2,193,
+                                            2,166, 2,165 / 78    2,192, 2,192 / 82
+==========================================  ===================  ===================
+
+The spares add no function, and their gates' outputs are constant. A
+chip-level test program must take the new chain lengths, and the slice
+chains now invert. The router's coupling-aware estimate reads, at setup at
+SS and hold at FF, func mode:
+
+==========================  ===================  ===================
+Reading (ps)                Release 1.3          Release 1.4
+                            (run 44)             (run 51)
+==========================  ===================  ===================
+Setup, 909 ps, slice        -19.2                -49.4
+Setup, 909 ps, top / flat   -67.8 / -72.5        -83.5 / -64.3
+Setup, 833 ps, slice        -100.7               -129.6
+Setup, 833 ps, top / flat   -149.4 / -162.0      -177.7 / -158.9
+Hold, slice / top / flat    -14.1 / -13.9 /      -13.3 / -9.5 /
+                            -14.6                -14.9
+==========================  ===================  ===================
+
+The slice reads about 30 ps worse than release 1.3 at both grades, in one
+class of the drain (``head_slot_q`` into ``head_expected_q``), and the top
+28 ps worse at 833 ps, in the lanes' own paths (lane 1's ``slice_q`` into
+its ``output_data_q``). The flat readings are better than release 1.3's.
+Plain setup, which the sign-off times, is better at every level and both
+grades.
+

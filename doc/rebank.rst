@@ -106,8 +106,9 @@ worst interval over 12,007 slots of the workload run. The sign-off bench
 check of both levels reported 5 cycles and a sustained rate of 8.0 elements
 a cycle on line-aligned sequential indices in run 12 and again in the
 release run 13, on
-the RTL frozen at commit ``e4b764c``, and again at both grades in run 44
-(release 1.3) on that RTL with the assertions of commit ``fcb5367``. The figures rest on the project's own
+the RTL frozen at commit ``e4b764c``, again at both grades in run 44
+(release 1.3) on that RTL with the assertions of commit ``fcb5367``, and in
+run 51 (release 1.4) with the metal revision's wrapper. The figures rest on the project's own
 models of the register-file macros, which read in the cycle after the read
 edge as the Liberty view states. The planned edges are given in the
 Berberis-SGU specification, section 2.4.
@@ -118,8 +119,8 @@ Berberis-SGU specification, section 2.4.
 The table lists the 22 macros of the unit from the final DEFs of run 15,
 which are those of release 1.1 (run 16), with each slice's macros at their
 place on the die. The places are those of release 1.0, and ``make
-macro-table`` on the final DEFs of run 44 (release 1.3) writes the same
-table. It is written by ``make macro-table``, which also checks that every macro is
+macro-table`` on the final DEFs of run 44 (release 1.3) and of run 51
+(release 1.4) writes the same table. It is written by ``make macro-table``, which also checks that every macro is
 of a listed shape and that no withdrawn shape is instanced. The check
 passed, and it fails on a copy of the top in which one row-pointer RAM is
 given the withdrawn 512 x 64 shape (``make macro-table-fault``).

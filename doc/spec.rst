@@ -452,6 +452,113 @@ coupling aim.
 In run 44, the layout of release 1.3, the rules cover 409 slice nets (124
 of them on the setup classes) and 330 top nets.
 
+6.4 Spare cells
+---------------
+
+Release 1.4 adds spare cells, so that a change of function can be made with
+metal and via layers alone. They stand in groups, each holding what one
+register bit's change takes with its next-state, reset and read logic. The
+table gives a group.
+
+==================  ====================  =====  ==========
+Kind                Cell                  Count  Area (um2)
+==================  ====================  =====  ==========
+Scan flop           SDFHx1_ASAP7_75t_R    4      1.458
+NAND2               NAND2x1_ASAP7_75t_R   4      0.350
+NOR2                NOR2x1_ASAP7_75t_R    4      0.350
+AOI22               AOI22x1_ASAP7_75t_R   2      0.292
+OAI22               OAI22x1_ASAP7_75t_R   2      0.292
+XOR2                XOR2x1_ASAP7_75t_R    4      0.700
+Inverter            INVx1_ASAP7_75t_R     4      0.175
+Buffer              BUFx2_ASAP7_75t_R     2      0.146
+Hold delay          HB1xp67, HB3xp67      2      0.146
+Tie-high, tie-low   TIEHIx1, TIELOx1      2      0.087
+Group                                     30     3.995
+==================  ====================  =====  ==========
+
+The flops are the register kind of the whole design, and the delay cells are
+the two that the flow's hold repair uses most. Each name starts with
+``spare_gNN_``, where NN numbers the group, followed by the kind and an
+index (``spare_g03_nor2_1``); the ties drive the nets ``spare_gNN_high`` and
+``spare_gNN_low``.
+
+The groups are created after global placement, so that detailed placement
+legalizes them with the rest. They are sited by a greedy cover of the
+placed registers of the units that changes are likeliest to touch, at nine
+tenths of the reach because legalizing moves them. A group sited inside a
+placement region (the crossing region, a lane's region) joins it, because
+the legalizer keeps every other cell out of a region. The table gives the
+units and the reach.
+
+=========  ===========================================================  ========  =========================
+Level      Units                                                        Reach     Groups required nearby
+=========  ===========================================================  ========  =========================
+sgu_top    core and APB registers, row walker, descriptor intake,       25 um     3 on ``row_number_q``,
+           dealer, the eight lanes and their heads                                3 on ``error_row_q``
+sgu_slice  tracker, expansion, run merge, value return, drain, status,  20 um     none
+           work queue
+=========  ===========================================================  ========  =========================
+
+Every gate's inputs are tied, NAND2 and OAI22 inputs high and the rest low,
+so that each output is constant, and the outputs stay open. The gates and
+ties are kept from repair. The flops stay free, because the tree builder
+stops at a kept flop. Their data inputs are tied low, their scan enables
+join ``scan_en``, the scan stitch orders them into the chains by location,
+and their clock pins join the clock net of the nearest register, so that the
+tree builder hangs them on a leaf beside their group. No clock pin is tied.
+A change that uses a spare flop builds its synchronous reset from spare
+gates, as section 4.2 requires.
+
+The groups near the row walker and the core registers are sized from the
+synthesized patch of the change that the next release plans, the 16-bit
+``ERROR_ROW``. The patch takes 8 flops and 37 gates (run 50). Groups spread
+over the two units left it one cell short in reach and 25 um apart, so
+three groups are sited on the row walker's ``row_number_q`` and three on
+the core registers' ``error_row_q``, where the change's new flops go. The
+table compares the patch with three groups. Placed on run 51's layout with
+its timing, the patch took 46 spare cells, all in reach (run 52).
+
+==========  ==========  ==============  ==================
+Kind        Row walker  Core registers  Three groups hold
+==========  ==========  ==============  ==================
+Scan flop   4           4               12
+NAND2       7           0               12
+NOR2        4           8               12
+AOI22       1           0               6
+OAI22       3           4               6
+XOR2        1           0               12
+Inverter    5           4               12
+==========  ==========  ==============  ==================
+
+Spares are counted in the sign-off's cells, area and utilization, and never
+toward the planned size. ``make spare-tables`` gives each level's cells, area
+and utilization with and without them, and those of run 51 are kept in
+``doc/spares``. The table gives their totals.
+
+=================================  ==============  ==============
+Figure                             sgu_slice       sgu_top
+=================================  ==============  ==============
+Spare groups (cells)               11 (330)        21 (630)
+Placed cells without / with        17,154 /        22,572 /
+spares                             17,484          23,202
+Cell area without / with spares    3,023.5 /       3,986.3 /
+(um2)                              3,067.4         4,070.4
+Utilization without / with         57.3 / 57.8%    68.0 / 68.2%
+spares
+=================================  ==============  ==============
+
+
+6.5 Metal revision
+------------------
+
+``ID[7:0]`` is the metal revision (interface specification, section 7.1).
+Each bit is driven by a tie-high and a tie-low cell of the wrapper
+``u_apb_regs.u_metal_rev``, one of them connected. Both cells are kept
+through synthesis and repair. After global placement the open tie of each
+bit is moved beside its connected one, and after legalizing both are put in
+abutting sites of one row and fixed, so that a metal change moves the bit
+with a wire of about one cell width.
+
 7. Power
 ========
 
@@ -666,15 +773,23 @@ scripts cover the rest:
 
 * a scan shift simulation through every chain at both levels,
 * a four-state simulation in which no control output is unknown after reset,
+  on the RTL, on the slice netlist in the top's RTL and on both synthesized
+  netlists,
 * flat timing across the hierarchy, with the insertion delay and skew of
   section 4.1,
 * the floorplan and scan targets (utilization, keep-outs, pin sides, macro
   orientation, chains, routing layers) and the SLVT share,
 * the accuracy of the Liberty views of both levels against flat timing
   (``model-accuracy``, within 10 ps or 5% of the path),
-* the ECO stage on a routed slice with hold made to fail on purpose
-  (``eco-fault``) and on the clean slice, which it must leave as routed
-  (``eco-clean``),
+* the ECO stage on the slice's class checkpoint with hold made to fail on
+  purpose (``eco-fault``) and on the clean slice, which it must leave as
+  its class stage left it (``eco-clean``),
+* each register's distance to its nearest spare group by unit, with three
+  groups by the row walker, the core registers and each register set of
+  the planned ``ERROR_ROW`` change (``spare-reach``),
+* the two tie cells of every metal revision bit in abutting sites of one
+  row (``revision-pairs``),
+* the hold cells of each level within their budgets (``hold-budget``),
 * the worst setup and hold of every port group at the slice's own timing,
   the top's timing with the slice views and flat timing, at SS, TT and FF in
   both modes, with every memory-port group held to +5 ps of hold
@@ -690,8 +805,15 @@ with every capacitance fifty times its value (``flat-timing-fault``) and a
 slice view with every cell delay a fifth longer (``model-accuracy-fault``),
 the top's parasitics fifty times heavier and a slice whose memory-port
 minimum is 100 ps earlier (``port-timing-fault``), a top abstract with its
-clock pin moved by one track (``pin-check-fault``) and a withdrawn macro
-shape (``macro-table-fault``).
+clock pin moved by one track (``pin-check-fault``), a withdrawn macro
+shape (``macro-table-fault``), a top netlist without the tie of revision
+bit 0 (``four-state-top-netlist-fault``), a slice without the spare group
+that alone covers the most registers (``spare-reach-fault``), a top with one
+revision tie moved 10 um (``revision-pairs-fault``) and the top's hold
+cells counted as a slice's (``hold-budget-fault``).
+Every check that reads a routed layout runs in each layout build
+(``make layout``), which writes the result of each to
+``build/layout_checks.txt``.
 The sign-off configurations plant the first four as their own faults too.
 CI runs the floorplan, scan shift and four-state checks with their faults.
 The flat timing check runs at SS, TT and FF in both modes on the final
@@ -711,8 +833,13 @@ top's area at the causes of its repair cells (runs 14 and 15). Release 1.2
 keeps the RTL too: the layout is built with the flow at 833 ps and signed off
 at 909 and at 833 ps (runs 17 to 19). Release 1.3 keeps that layout's
 outlines, pins, macros and grades and adds the crosstalk rules of section
-6.3 (runs 20 to 47). A later change to the RTL of this design is
-made as an ECO on its routed database, with its own sign-off configuration.
+6.3 (runs 20 to 47). Release 1.4 keeps the RTL's function and adds the
+spare cells of section 6.4 and the metal revision of section 6.5, whose
+wrapper is the one RTL change, with a class stage between routing and the
+ECO, which now only repairs (runs 48 to 53). A later change of function is
+made with metal and via layers on the spares of release 1.4, as ``make
+metal-trial`` makes the 16-bit ``ERROR_ROW`` change on a copy of its final
+layout (run 52), and is signed off with the frozen-layout check against it.
 
 10.1 Outlines at RTL freeze
 ---------------------------
@@ -746,30 +873,34 @@ sgu_top    329.616 x 170.64        333.936 x 174.96        58,425
 -----------------
 
 The table gives the placed cells of each level by kind from the final
-databases of run 44 (release 1.3), by ``scripts/hold_classes.tcl``. Logic is the synthesized logic apart from flops and
+databases of run 51 (release 1.4). Logic is the synthesized logic apart from flops and
 clock gates, with the logic that setup repair rebuilt, and the repair kinds
-are the buffers that each repair step added. Fill is not counted.
+are the buffers that each repair step added. Fill is not counted. The
+figures come from ``make spare-tables``, which sorts the cells by the names
+that ``scripts/hold_classes.tcl`` uses.
 
 ==================  =========  =========  ===========
 Kind                sgu_slice  sgu_top    Unit
 ==================  =========  =========  ===========
-Logic               8,919      9,671      45,347
+Logic               9,109      9,456      45,892
 Scan flops          4,712      6,581      25,429
 Clock gates         159        51         687
 Port buffers        613        2,166      4,618
-Slew repair         941        622        4,386
-Setup repair        890        1,652      5,212
-Hold repair         936        1,286      5,030
-Clock buffers       110        462        902
-Placed cells        17,280     22,491     91,611
+Slew repair         969        628        4,504
+Setup repair        579        1,688      4,004
+Hold repair         881        1,564      5,088
+Clock buffers       132        438        966
+Spares              330        630        1,950
+Placed cells        17,484     23,202     93,138
 Taps                1,206      4,763      9,587
-With taps           18,486     27,254     101,198
+With taps           18,690     27,965     102,725
 ==================  =========  =========  ===========
 
 The unit column counts the slice four times. Placed cells are counted as the
 sign-off counts them, without taps and fill; this is the figure that the
-plan's 100,000 placed cells is compared with, and the unit holds 91,611.
-With taps it holds 101,198. Slew repair counts the slice's repeaters on
+plan's 100,000 placed cells is compared with, and the unit holds 93,138,
+of them 1,950 spares, which do not count toward the plan. With taps it
+holds 102,725. Release 1.3 held 91,611 and 101,198 (run 44). Slew repair counts the slice's repeaters on
 wires over 40 um. Release 1.2 held 91,072 and 100,659 (run 18), with 5,953
 hold buffers. Release 1.1 held 88,723 and 98,310 (run 15),
 with 4,660 hold buffers in the unit; release 1.2's repair at 833 ps adds

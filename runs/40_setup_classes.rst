@@ -202,16 +202,16 @@ abstracts, ``make hold-budget`` keeps every level within its budget, and
 ``make macro-table`` writes release 1.0's table.
 
 Run 44's pictures, drawn by ``make pictures`` from its final DEFs, are
-the routed top with the slice abstract (``doc/images/sgu_top_routed.png``),
-the routed slice (``doc/images/sgu_slice_routed.png``) and the top's VDD
-drop map at 833 ps (``doc/images/sgu_top_ir_VDD.png``, worst 11.08 mV at
+the routed top with the slice abstract (``doc/images/sgu_top_routed_r44.png``),
+the routed slice (``doc/images/sgu_slice_routed_r44.png``) and the top's VDD
+drop map at 833 ps (``doc/images/sgu_top_ir_VDD_r44.png``, worst 11.08 mV at
 slice 2).
 
-.. image:: ../doc/images/sgu_top_routed.png
+.. image:: ../doc/images/sgu_top_routed_r44.png
 
-.. image:: ../doc/images/sgu_slice_routed.png
+.. image:: ../doc/images/sgu_slice_routed_r44.png
 
-.. image:: ../doc/images/sgu_top_ir_VDD.png
+.. image:: ../doc/images/sgu_top_ir_VDD_r44.png
 
 6. Verdict
 ==========
