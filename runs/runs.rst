@@ -63,6 +63,13 @@ Run    Level        Stage          WNS (ps)   TNS (ps)  Hold    Overflow    DRC 
 44     sgu_top      sign-off       +101.4     0         +6.3    0           0    4 runs PASS, --record
 45-46  both         coupled read   -17.7      n/a       -12.5   n/a         n/a  margin, span; top worse, not kept
 47     both         release        +23.5      0         +8.2    0           0    4 runs PASS, 1.3; eco-clean fails
+48     sgu_slice    sign-off part  n/a        n/a       n/a     n/a         n/a  one spare group; 5 checks PASS
+49     both         own checks     n/a        n/a       +7.2    0           0    spares; 4 own checks fail
+50     sgu_top      metal trial    -72.0      n/a       +7.5    n/a         0    ERROR_ROW on spares; short, slow
+51     sgu_slice    sign-off       +104.6     0         +7.5    0           0    4 runs PASS, --record, spares
+51     sgu_top      sign-off       +107.0     0         +12.0   0           0    4 runs PASS, --record, spares
+52     sgu_top      metal trial    +17.3      n/a       +7.5    n/a         0    ERROR_ROW on spares; all pass
+53     both         release        +37.2      0         +7.5    0           0    4 runs PASS, 1.4; exit status 0
 =====  ===========  =============  =========  ========  ======  ==========  ===  ==================================
 
 Runs 03 and 04 are trials that were not kept. Their records give the
@@ -96,7 +103,14 @@ rule's limit (run 40's record); their coupled rows give the best slice
 setup and hold at 909 ps of each group, with the slice's at 833 ps in the
 last column for run 44, and run 44's sign-off rows the setup at 909 ps of
 each level. Run 47 is release 1.3, built and judged as run 19 was; its
-row gives the slice's setup at 833 ps and its hold.
+row gives the slice's setup at 833 ps and its hold. Run 48 planted one
+spare group in release 1.3's slice; its row gives the sign-off checks that
+it ran. Run 49 is the first build with spares, whose row gives the slice's
+hold as routed, and run 51 the build of release 1.4, whose rows give the
+setup at 909 ps of each level. Runs 50 and 52 try the next release's
+metal change on copies of runs 49 and 51; their rows give the flat setup
+at 833 ps and the flat hold. Run 53 is release 1.4, built and judged as
+run 47 was; its row gives the slice's setup at 833 ps and its hold.
 
 2. Releases
 ===========
@@ -114,9 +128,11 @@ Release  Release commit   Record commit    Run  What changed
                                                 pins held from release 1.0
 1.2      ``98c94a1``      ``4dc543a``      19   one layout built at 833 ps, signed off at
                                                 909 ps and at 833 ps (1.2 GHz) at both levels
-1.3      ``e2a53b7``      see note         47   crosstalk cures of runs 20 to 44: rules,
+1.3      ``e2a53b7``      ``4bc5169``      47   crosstalk cures of runs 20 to 44: rules,
                                                 named classes, crossing region, trunk rule
+1.4      ``bcce864``      see note         53   spare cells, metal revision, class stage and
+                                                repair-only ECO; make signoff exits 0
 =======  ===============  ===============  ===  ==================================================
 
-Release 1.3's record commit is the commit that adds its row to this table,
+Release 1.4's record commit is the commit that adds its row to this table,
 since a commit cannot name itself.
