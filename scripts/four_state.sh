@@ -62,7 +62,7 @@ fi
 # apb_ready unknown.
 if [ "$mode" = fault ]; then
     cp -r rtl "$out/rtl"
-    sed -i '/^ *state_q *<= IDLE;$/d' "$out/rtl/top/sgu_apb_regs.sv"
+    sed -i "0,/^ *idle_q *<= 1'b1;\$/{//d}" "$out/rtl/top/sgu_apb_regs.sv"
     if cmp -s rtl/top/sgu_apb_regs.sv "$out/rtl/top/sgu_apb_regs.sv"; then
         echo "four-state: the fault was not inserted" >&2
         exit 1

@@ -51,7 +51,7 @@ lib  = { slow = "build/sgu_slice/views/sgu_slice_SS.lib", typical = "build/sgu_s
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_regs.pause_q", "u_apb_regs.request_q", "u_core_regs.acknowledge_q"]
+from   = ["u_apb_regs.pause_q", "u_apb_regs.wait_acknowledge_q", "u_core_regs.acknowledge_q"]
 reason = "CTRL.PAUSE and the four-phase request and acknowledge of the register snapshot pass two-flop synchronizers"
 
 [[crossing]]
@@ -70,7 +70,7 @@ reason = "the snapshot is held until the acknowledge returns and is captured onl
 scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
-reason = "both resets are asserted asynchronously and released through the two-flop synchronizers of their domains"
+reason = "each reset is asserted asynchronously and released through the reset synchronizer of its own domain, and the APB side takes rst_n through a plain two-flop pclk synchronizer, both edges"
 
 # ---- Structure --------------------------------------------------------------
 

@@ -28,14 +28,6 @@ module sgu_apb_regs (
 
   localparam logic [31:0] ID_VALUE = 32'h5347_0100;
 
-  typedef enum logic [1:0] {
-    IDLE,
-    WAIT_RELEASE,
-    WAIT_ACKNOWLEDGE,
-    COMPLETE
-  } state_t;
-
-  state_t      state_q;
   logic        access;
 
   logic        select_id;
@@ -51,16 +43,19 @@ module sgu_apb_regs (
   logic        immediate;
   logic        immediate_error;
   logic        start_request;
+  logic        abort;
 
   logic        pause_q;
   logic [31:0] scratch_q;
   logic        write_local;
 
-  logic        request_q;
+  logic        idle_q;
+  logic        wait_release_q;
+  logic        wait_acknowledge_q;
+  logic        complete_q;
   logic [2:0]  request_select_q;
   logic [3:0]  request_clear_q;
   logic [31:0] rdata_q;
-  logic        slverr_q;
 
   assign access = apb_sel & apb_enable;
 
@@ -100,82 +95,78 @@ module sgu_apb_regs (
   // Local registers, unmapped addresses and core registers during a core reset
   // complete in the first access cycle. The decision is taken in the access
   // phase, so that an access in the first cycle after either reset is served.
-  assign immediate       = (state_q == IDLE) & access & (select_local | !select_core | !core_active);
+  assign immediate       = idle_q & access & (select_local | !select_core | !core_active);
   assign immediate_error = !select_local & (!select_core | !core_active);
-  assign start_request   = (state_q == IDLE) & access & !immediate;
+  assign start_request   = idle_q & access & !immediate;
 
-  // A core register waits for the snapshot. A wait in progress fails when the
-  // core reset is seen.
+  // A core register waits for the snapshot. A wait in progress fails in the
+  // cycle in which the core reset is seen. The states are one-hot, and the
+  // request to the core domain is the wait-acknowledge state itself.
+  assign abort = (wait_release_q | wait_acknowledge_q) & !core_active;
+
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
-      state_q          <= IDLE;
-      request_q        <= 1'b0;
-      request_select_q <= '0;
-      request_clear_q  <= '0;
-      rdata_q          <= '0;
-      slverr_q         <= 1'b0;
+      idle_q             <= 1'b1;
+      wait_release_q     <= 1'b0;
+      wait_acknowledge_q <= 1'b0;
+      complete_q         <= 1'b0;
+      request_select_q   <= '0;
+      request_clear_q    <= '0;
+      rdata_q            <= '0;
     end else begin
-      case (state_q)
-        IDLE: begin
-          if (start_request) begin
-            request_select_q <= core_select;
-            request_clear_q  <= (apb_write && apb_strb[0] && (core_select == 3'd1)) ? apb_wdata[3:0] : 4'd0;
-            if (acknowledge) begin
-              state_q <= WAIT_RELEASE;
-            end else begin
-              state_q   <= WAIT_ACKNOWLEDGE;
-              request_q <= 1'b1;
-            end
-          end
+      if (start_request) begin
+        idle_q             <= 1'b0;
+        wait_release_q     <= acknowledge;
+        wait_acknowledge_q <= !acknowledge;
+        request_select_q   <= core_select;
+        request_clear_q    <= (apb_write && apb_strb[0] && (core_select == 3'd1)) ? apb_wdata[3:0] : 4'd0;
+      end
+
+      if (wait_release_q) begin
+        if (!core_active) begin
+          wait_release_q <= 1'b0;
+          idle_q         <= 1'b1;
+        end else if (!acknowledge) begin
+          wait_release_q     <= 1'b0;
+          wait_acknowledge_q <= 1'b1;
         end
-        WAIT_RELEASE: begin
-          if (!core_active) begin
-            state_q  <= COMPLETE;
-            rdata_q  <= '0;
-            slverr_q <= 1'b1;
-          end else if (!acknowledge) begin
-            state_q   <= WAIT_ACKNOWLEDGE;
-            request_q <= 1'b1;
-          end
+      end
+
+      if (wait_acknowledge_q) begin
+        if (!core_active) begin
+          wait_acknowledge_q <= 1'b0;
+          idle_q             <= 1'b1;
+        end else if (acknowledge) begin
+          wait_acknowledge_q <= 1'b0;
+          complete_q         <= 1'b1;
+          rdata_q            <= apb_write ? 32'd0 : snapshot;
         end
-        WAIT_ACKNOWLEDGE: begin
-          if (!core_active) begin
-            state_q   <= COMPLETE;
-            request_q <= 1'b0;
-            rdata_q   <= '0;
-            slverr_q  <= 1'b1;
-          end else if (acknowledge) begin
-            state_q   <= COMPLETE;
-            request_q <= 1'b0;
-            rdata_q   <= apb_write ? 32'd0 : snapshot;
-            slverr_q  <= 1'b0;
-          end
-        end
-        COMPLETE: begin
-          state_q  <= IDLE;
-          rdata_q  <= '0;
-          slverr_q <= 1'b0;
-        end
-      endcase
+      end
+
+      if (complete_q) begin
+        complete_q <= 1'b0;
+        idle_q     <= 1'b1;
+        rdata_q    <= '0;
+      end
     end
   end
 
   always_comb begin
-    if (state_q == COMPLETE) begin
+    if (complete_q) begin
       apb_rdata  = rdata_q;
-      apb_slverr = slverr_q;
+      apb_slverr = 1'b0;
     end else if (immediate & !immediate_error & !apb_write) begin
       apb_rdata  = local_read;
       apb_slverr = 1'b0;
     end else begin
       apb_rdata  = '0;
-      apb_slverr = immediate & immediate_error;
+      apb_slverr = abort | (immediate & immediate_error);
     end
   end
 
-  assign apb_ready = rst_n & (immediate | (state_q == COMPLETE));
+  assign apb_ready = rst_n & (immediate | abort | complete_q);
 
-  assign request        = request_q;
+  assign request        = wait_acknowledge_q;
   assign request_select = request_select_q;
   assign request_clear  = request_clear_q;
 

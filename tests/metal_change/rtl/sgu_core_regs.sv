@@ -67,14 +67,17 @@ module sgu_core_regs (
                     | ({32{request_select == SELECT_ERROR_ROW}}   & {16'd0, error_row_q});
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       acknowledge_q <= 1'b0;
-      snapshot_q    <= '0;
-    end else begin
+    else
       acknowledge_q <= request & (acknowledge_q | capture);
-      if (capture)
-        snapshot_q <= read_value;
-    end
+  end
+
+  // The APB side sees a core reset two pclk edges late and may still take an
+  // acknowledged snapshot then, so the snapshot holds through the reset.
+  always_ff @(posedge clk) begin
+    if (rst_n && capture)
+      snapshot_q <= read_value;
   end
 
   assign acknowledge = acknowledge_q;

@@ -89,13 +89,14 @@ module sgu_top (
     .reset_n_out (apb_rst_n)
   );
 
-  // The APB side sees the core reset at once and its release two pclk edges
-  // later, after the core side has left reset.
-  sgu_reset_sync u_core_reset_pclk_sync (
-    .clk         (pclk),
-    .reset_n_in  (rst_n),
-    .scan_mode   (scan_mode),
-    .reset_n_out (core_active_pclk)
+  // The APB side takes the core reset through a plain synchronizer, so that
+  // both its assertion and its release reach the APB state and outputs at
+  // pclk edges. Its release comes two pclk edges after rst_n rises, well
+  // after the core domain's, which takes two clk edges.
+  sgu_sync #(.WIDTH(1)) u_core_reset_pclk_sync (
+    .clk      (pclk),
+    .data_in  (rst_n),
+    .data_out (core_active_pclk)
   );
 
   sgu_sync #(.WIDTH(1)) u_pause_sync (
