@@ -159,7 +159,12 @@ proc check_constraints {} {
       set port [$block findBTerm $name]
       set idle [expr {$port ne "NULL" && [$port getIoType] eq "INPUT"
                       && ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)}]
-      if {!$idle} {
+      # check_setup lists an endpoint that only a set_max_delay from an
+      # unclocked input times, such as a synchronizer's first stage on a
+      # raw reset. It counts as constrained when a timed path reaches it.
+      set pins  [get_pins -quiet $name]
+      set timed [expr {[llength $pins] && [llength [find_timing_paths -to $pins -path_delay max]]}]
+      if {!$idle && !$timed} {
         lappend faults "unconstrained endpoint $name"
       }
     }
