@@ -1091,6 +1091,9 @@ module sgu_tb;
     fill_mixed(d, pointers[0], pointers[pointers.size() - 1]);
     run_checked("after short reset", d, pointers);
     check_counters("after short reset");
+
+    // core resets inside accesses to clk registers
+    apb_core_reset_cases();
   endtask
 
   // ---- Test: core_reset -----------------------------------------------------
@@ -1215,6 +1218,173 @@ module sgu_tb;
     wait_idle();
     check_counters("after APB reset");
     check_errors("after APB reset");
+  endtask
+
+  // ---- Core resets inside APB accesses --------------------------------------
+  typedef struct {
+    real         offset_ns;
+    logic [11:0] address;
+    bit          write;
+  } reset_point_t;
+
+  // The core reset falls offset_ns after the pclk edge that starts the access
+  // phase. The first ten points lie in the first access cycle, the rest in
+  // the second to fourth. Offsets of 2.5 and 5 ns are left out because the
+  // master drives and pclk falls there.
+  reset_point_t reset_points[18] = '{
+    '{0.001,  ADDR_STATUS,      0},
+    '{1.013,  ADDR_ERROR,       1},
+    '{2.2,    ADDR_ELEMENTS,    0},
+    '{3.3,    ADDR_DESCRIPTORS, 1},
+    '{4.4,    ADDR_ERROR_ROW,   0},
+    '{5.021,  ADDR_STATUS,      1},
+    '{6.1,    ADDR_ERROR,       0},
+    '{7.7,    ADDR_ELEMENTS,    1},
+    '{8.6,    ADDR_DESCRIPTORS, 0},
+    '{9.9,    ADDR_ERROR_ROW,   1},
+    '{10.7,   ADDR_ELEMENTS,    0},
+    '{14.6,   ADDR_ERROR,       1},
+    '{19.996, ADDR_DESCRIPTORS, 0},
+    '{21.3,   ADDR_ERROR_ROW,   0},
+    '{25.4,   ADDR_STATUS,      1},
+    '{29.997, ADDR_ELEMENTS,    0},
+    '{34.8,   ADDR_ERROR,       0},
+    '{39.995, ADDR_DESCRIPTORS, 0}
+  };
+
+  localparam logic [11:0] CLK_REGISTERS [5] = '{ADDR_STATUS, ADDR_ERROR, ADDR_ELEMENTS,
+                                                ADDR_DESCRIPTORS, ADDR_ERROR_ROW};
+
+  function automatic string register_name(logic [11:0] address);
+    case (address)
+      ADDR_STATUS:      return "STATUS";
+      ADDR_ERROR:       return "ERROR";
+      ADDR_ELEMENTS:    return "ELEMENTS";
+      ADDR_DESCRIPTORS: return "DESCRIPTORS";
+      ADDR_ERROR_ROW:   return "ERROR_ROW";
+      default:          return $sformatf("%h", address);
+    endcase
+  endfunction
+
+  // What a read of a clk register returns now, from the model and the counts
+  function automatic logic [31:0] expected_register(logic [11:0] address);
+    case (address)
+      ADDR_STATUS:      return STATUS_IDLE;
+      ADDR_ERROR:       return {28'd0, model.error_bits};
+      ADDR_ELEMENTS:    return 32'(delivered);
+      ADDR_DESCRIPTORS: return 32'(accepted_descriptors);
+      default:          return {20'd0, model.error_row};
+    endcase
+  endfunction
+
+  // A decreasing pointer and a legal descriptor leave every clk register but
+  // STATUS nonzero.
+  task automatic load_registers(int number);
+    descriptor_t d;
+    longint      pointers[$];
+    longint      first;
+
+    first = longint'(number);
+    d = make_descriptor(3, 12'(100 + 37 * number));
+    fill_mixed(d, first, first + 32);
+    run_checked("decreasing pointer before core reset", d, '{first, first + 16, first + 9, first + 30});
+
+    random_rows(longint'(number % 8), 60 + 8 * number, 1, 20, pointers);
+    d = make_descriptor(pointers.size() - 1);
+    fill_mixed(d, pointers[0], pointers[pointers.size() - 1]);
+    run_checked("legal before core reset", d, pointers);
+
+    check_counters($sformatf("before core reset %0d", number));
+    check_errors($sformatf("before core reset %0d", number));
+    u_apb.check_read(ADDR_STATUS, STATUS_IDLE, $sformatf("STATUS before core reset %0d", number));
+    if (model.error_bits == 0 || model.error_row == 0)
+      fail($sformatf("before core reset %0d: ERROR %h ERROR_ROW %h, both nonzero expected",
+                     number, model.error_bits, model.error_row));
+  endtask
+
+  task automatic run_reset_point(int number, reset_point_t point);
+    string       name;
+    logic [31:0] previous;
+    logic [31:0] scratch;
+    logic [31:0] data;
+    logic [11:0] after_address;
+    bit          error;
+    int          waits;
+    int          cycles;
+    realtime     fall_time;
+    realtime     done_time;
+
+    name = $sformatf("%s, core reset %0.3f ns into the access", register_name(point.address),
+                     point.offset_ns);
+    if (point.write)
+      name = {"write ", name};
+    else
+      name = {"read ", name};
+
+    load_registers(number);
+    previous = expected_register(point.address);
+    scratch  = 32'h5C00_0000 | 32'(number);
+    u_apb.check_write(ADDR_SCRATCH, scratch, 4'hF, "SCRATCH");
+
+    // reset inside the access
+    fork
+      u_apb.transfer(point.write, point.address, 32'hFFFF_FFFF, 4'hF, data, error, waits);
+      begin
+        @(u_apb.access_started);
+        fall_time = u_apb.access_start_time + point.offset_ns;
+        if (u_clock.clock_edge_at(fall_time))
+          fall_time += 0.001;
+        u_clock.core_reset_assert_at(fall_time);
+        core_reset_bench();
+      end
+    join
+
+    // outcome of the access
+    cycles    = waits + 1;
+    done_time = u_apb.access_start_time + 10.0 * cycles;
+    note($sformatf("%s: %0d pclk cycles, slverr %0b, data %h", name, cycles, error, data));
+    if (done_time <= fall_time)
+      fail($sformatf("%s: the access completed before the reset fell", name));
+    if (cycles > 12)
+      fail($sformatf("%s: completed %0d pclk cycles after its access phase started, at most 12",
+                     name, cycles));
+    if (error && !point.write && data !== 32'd0)
+      fail($sformatf("%s: slverr with data %h, 0 expected", name, data));
+    if (!error && point.offset_ns < 10.0)
+      fail($sformatf("%s: completed without slverr, data %h", name, data));
+    if (!error && !point.write && data !== previous)
+      fail($sformatf("%s: completed normally with %h, %h from before the reset expected",
+                     name, data, previous));
+
+    // Four pclk cycles cover eight clk cycles at either grade, and a fifth
+    // keeps the release clear of the access just completed.
+    u_clock.wait_pclk(5);
+    u_clock.core_reset_release();
+    if ($realtime - fall_time < 40.0 || $realtime - fall_time < 8.0 * clk_period_ns)
+      fail($sformatf("%s: core reset held %0.3f ns only", name, $realtime - fall_time));
+
+    // first accesses after the release
+    after_address = CLK_REGISTERS[number % 5];
+    u_apb.check_read(after_address, expected_register(after_address),
+                     $sformatf("%s after %s", register_name(after_address), name));
+    u_apb.check_read(ADDR_SCRATCH, scratch, $sformatf("SCRATCH after %s", name));
+  endtask
+
+  task automatic apb_core_reset_cases();
+    descriptor_t d;
+    longint      pointers[$];
+
+    foreach (reset_points[number])
+      run_reset_point(number, reset_points[number]);
+
+    random_rows(2, 400, 1, 20, pointers);
+    d = make_descriptor(pointers.size() - 1);
+    fill_mixed(d, pointers[0], pointers[pointers.size() - 1]);
+    run_checked("after the last core reset", d, pointers);
+    check_counters("after the last core reset");
+    check_errors("after the last core reset");
+    note($sformatf("apb: %0d core resets inside accesses, ended at %0.3f ns",
+                   $size(reset_points), $realtime));
   endtask
 
   // ---- Test: random ---------------------------------------------------------

@@ -30,6 +30,9 @@ module sgu_tb_apb_master (
   bit      access_phase;
   bit      abandoned;
   realtime completion_time;
+  realtime access_start_time;
+  realtime drive_time;
+  event    access_started;
 
   initial begin
     apb_sel      = 1'b0;
@@ -38,10 +41,12 @@ module sgu_tb_apb_master (
     apb_addr     = '0;
     apb_wdata    = '0;
     apb_strb     = '0;
-    busy            = 0;
-    access_phase    = 0;
-    abandoned       = 0;
-    completion_time = -1.0;
+    busy              = 0;
+    access_phase      = 0;
+    abandoned         = 0;
+    completion_time   = -1.0;
+    access_start_time = -1.0;
+    drive_time        = 0.0;
   end
 
   // ---- One transfer ---------------------------------------------------------
@@ -61,6 +66,7 @@ module sgu_tb_apb_master (
       @(posedge pclk);
       #(QUARTER_NS);
     end
+    drive_time = $realtime;
     apb_sel    = 1'b1;
     apb_enable = 1'b0;
     apb_write  = write;
@@ -69,7 +75,10 @@ module sgu_tb_apb_master (
     apb_strb   = write ? strobes : 4'd0;
 
     @(posedge pclk);
+    access_start_time = $realtime;
+    -> access_started;
     #(QUARTER_NS);
+    drive_time   = $realtime;
     apb_enable   = 1'b1;
     access_phase = 1;
 
@@ -99,12 +108,47 @@ module sgu_tb_apb_master (
     end
 
     #(QUARTER_NS);
+    drive_time      = $realtime;
     apb_sel         = 1'b0;
     apb_enable      = 1'b0;
     access_phase    = 0;
     busy            = 0;
     completion_time = $realtime;
   endtask
+
+  // ---- Output timing --------------------------------------------------------
+  // The master samples at rising pclk edges, so the slave may move its
+  // outputs only in the time step of such an edge or of the master's own
+  // drive. The run is zero-delay, so any other time step is a change between
+  // edges.
+  realtime     rise_time;
+  logic        seen_ready;
+  logic        seen_slverr;
+  logic [31:0] seen_rdata;
+
+  initial
+    rise_time = -1.0;
+
+  always @(posedge pclk)
+    rise_time = $realtime;
+
+  always @(apb_ready or apb_slverr or apb_rdata) begin
+    if (presetn === 1'b1 && $realtime != rise_time && $realtime != drive_time) begin
+      string moved;
+      moved = "";
+      if (apb_ready !== seen_ready)
+        moved = {moved, $sformatf(" apb_ready %b->%b", seen_ready, apb_ready)};
+      if (apb_slverr !== seen_slverr)
+        moved = {moved, $sformatf(" apb_slverr %b->%b", seen_slverr, apb_slverr)};
+      if (apb_rdata !== seen_rdata)
+        moved = {moved, $sformatf(" apb_rdata %h->%h", seen_rdata, apb_rdata)};
+      fail($sformatf("apb:%s at %0.3f ns, %0.3f ns after the last rising pclk edge, between edges",
+                     moved, $realtime, $realtime - rise_time));
+    end
+    seen_ready  = apb_ready;
+    seen_slverr = apb_slverr;
+    seen_rdata  = apb_rdata;
+  end
 
   // ---- Checked accesses -----------------------------------------------------
   // A register of the pclk domain completes in its first access cycle, one of

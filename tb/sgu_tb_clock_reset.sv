@@ -15,7 +15,8 @@ module sgu_tb_clock_reset (
 
   import sgu_tb_pkg::*;
 
-  localparam real PCLK_PERIOD_NS = 10.0;
+  localparam real PCLK_PERIOD_NS  = 10.0;
+  localparam real PCLK_START_NS   = 3.3;
   localparam real PCLK_QUARTER_NS = PCLK_PERIOD_NS / 4.0;
 
   real clk_high_ns;
@@ -44,7 +45,7 @@ module sgu_tb_clock_reset (
   // ---- APB clock ------------------------------------------------------------
   initial begin
     pclk = 1'b0;
-    #(3.3);
+    #(PCLK_START_NS);
     forever begin
       pclk = 1'b1;
       #(PCLK_PERIOD_NS / 2.0);
@@ -70,6 +71,28 @@ module sgu_tb_clock_reset (
     #(clk_quarter_ns);
     rst_n = 1'b1;
   endtask
+
+  task automatic core_reset_assert_at(realtime when);
+    if (when > $realtime)
+      #(when - $realtime);
+    rst_n = 1'b0;
+  endtask
+
+  // True where either clock has an edge, so that a reset placed inside a
+  // cycle can step 1 ps aside and never share a time step with a clock.
+  function automatic bit clock_edge_at(realtime when);
+    longint time_ps;
+    longint period_ps;
+    longint phase_ps;
+    time_ps   = longint'(when * 1000.0);
+    period_ps = longint'(clk_period_ns * 1000.0);
+    phase_ps  = time_ps % period_ps;
+    if (time_ps > 0 && (phase_ps == 0 || phase_ps == longint'(clk_high_ns * 1000.0)))
+      return 1;
+    period_ps = longint'(PCLK_PERIOD_NS * 1000.0);
+    phase_ps  = (time_ps - longint'(PCLK_START_NS * 1000.0)) % period_ps;
+    return phase_ps == 0 || 2 * phase_ps == period_ps;
+  endfunction
 
   task automatic core_reset_pulse(int cycles);
     core_reset_assert();
