@@ -138,10 +138,12 @@ and its result. The table gives the findings.
        about 9.1 ns, under the 10 ns ``pclk`` period, so it can fall between
        two ``pclk`` edges and leave a waiting APB access unanswered.
      - serious
-     - ``rst_n`` stays low for at least four ``pclk`` cycles. A waiting
-       access to a ``clk`` register ends with ``apb_slverr`` and both halves
-       of the handshake return to idle.
-     - Bench run apb (passes)
+     - ``rst_n`` stays low for at least four ``pclk`` cycles, and the APB
+       side takes the core reset, assertion and release, through a two-flop
+       ``pclk`` synchronizer, so the APB outputs change only after ``pclk``
+       edges. A waiting access to a ``clk`` register ends with
+       ``apb_slverr``, and both halves of the handshake return to idle.
+     - Bench run apb, with core resets inside accesses (passes)
 
 2. Later findings
 =================

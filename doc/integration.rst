@@ -117,7 +117,10 @@ pattern and is given in the Berberis-SGU interface specification, section
 
 Both resets are active low and may be asserted asynchronously. Each is
 released inside the block through a two-flop synchronizer of its own domain,
-so the release may come in any order. The table gives what each does alone.
+so the release may come in any order. The APB side takes the core reset,
+both its assertion and its release, through a further two-flop ``pclk``
+synchronizer, so the APB outputs change only after ``pclk`` edges. The table
+gives what each reset does alone.
 
 =============  =======================  =========================================  ==========================================
 Reset          Minimum low time         What it does                               First access after it
@@ -131,9 +134,10 @@ Reset          Minimum low time         What it does                            
 =============  =======================  =========================================  ==========================================
 
 The far ends of the index and value ports share ``rst_n`` with the block.
-An APB access to a ``clk`` register that is waiting when ``rst_n`` falls
-ends with ``apb_slverr``. The Berberis-SGU interface specification, section
-2, gives the full rules.
+An APB access to a ``clk`` register that is waiting when the APB side sees
+the core reset, two ``pclk`` edges after ``rst_n`` falls, ends with
+``apb_slverr`` unless its acknowledge came first. The Berberis-SGU interface
+specification, sections 2 and 7, gives the full rules.
 
 6. Scan
 =======

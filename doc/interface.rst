@@ -35,6 +35,8 @@ The core clock's period is 909 ps at the 1.1 GHz grade and 833 ps at the
 latencies, and the slot read stays 5 cycles at the ports at either grade.
 The two clocks are asynchronous. Each reset is asserted asynchronously and is
 released inside ``sgu_top`` through a two-flop synchronizer in its own domain.
+The APB side takes the core domain's reset, its assertion and its release,
+through a further two-flop synchronizer clocked by ``pclk`` (section 7).
 ``rst_n`` must stay low for at least eight ``clk`` cycles and at least four
 ``pclk`` cycles. ``presetn`` must stay low for at least eight ``pclk``
 cycles.
@@ -286,12 +288,27 @@ acknowledge handshake between the domains and completes with wait states,
 at most 12 ``pclk`` cycles after the access phase starts.
 
 An access to an offset that the table does not list (unaligned offsets
-included), or to a ``clk`` register while the core domain is in reset,
-completes in its first access cycle with ``apb_slverr`` high and read data
-0. An access to a ``clk`` register that is waiting when the core reset is
-seen completes with ``apb_slverr`` high, and both halves of the handshake
-return to idle. The cycle in which it completes is free. The access in the first
-``pclk`` cycle after the core domain leaves reset completes normally.
+included), or to a ``clk`` register while the APB side sees the core domain
+in reset, completes in its first access cycle with ``apb_slverr`` high and
+read data 0. The APB side sees the core reset from the second rising ``pclk``
+edge after ``rst_n`` falls, and sees it end at the second rising ``pclk``
+edge after ``rst_n`` rises. Either edge is one ``pclk`` edge later when
+``rst_n`` changes within the synchronizer's setup time of the first edge.
+Because of this, a core reset changes ``apb_ready``, ``apb_slverr`` and
+``apb_rdata`` only after rising ``pclk`` edges.
+
+An access to a ``clk`` register that is waiting when the core reset is seen
+completes with ``apb_slverr`` high in the ``pclk`` cycle that follows that
+edge, and both halves of the handshake return to idle. An access whose acknowledge arrived
+before the reset was seen completes normally, with the value read before
+the reset. The cycle in which it completes is free.
+
+An access whose access phase starts at or after the edge at which the APB
+side sees the core reset end is served normally, and one whose access phase
+starts before that edge completes at once with ``apb_slverr``. The core
+domain leaves reset, and ``desc_ready`` can rise, two ``clk`` edges after
+``rst_n`` rises, so an access whose access phase starts at the first
+``pclk`` edge after ``rst_n`` rises still completes with ``apb_slverr``.
 
 7.1 Identification and metal revision
 -------------------------------------
@@ -431,8 +448,8 @@ Value beat for slot s while slot s is being drained    never happens: a slot is 
 Tag reuse                                              a tag is issued again only after its last beat has been taken
 Return beats of two tags                               any order and interleaving; each beat is placed by its own tag
 Read and write of one row-pointer bank in one cycle    never happens: the staged pointer is written to the other bank
-APB access to a ``clk`` register during a core reset   completes at once with ``apb_slverr``
-APB access open when a core reset starts               completes with ``apb_slverr``; the handshake returns to idle
+APB access to a ``clk`` register during a core reset   completes at once with ``apb_slverr`` from the edge at which the reset is seen (section 7)
+APB access waiting when a core reset is seen           completes with ``apb_slverr``, or normally if the acknowledge came first; the handshake returns to idle
 APB write to ``ERROR`` in the cycle an error is set    the error bit stays set
 Descriptor offered while one runs                      waits: ``desc_ready`` stays low
 =====================================================  ================================================================

@@ -286,14 +286,25 @@ on their ``rst_n`` pin through buffers only. The minimum lengths are:
   (40 ns, which governs),
 * ``presetn``: at least eight ``pclk`` cycles (80 ns).
 
-Every register uses a synchronous reset, because the ASAP7 scan flops have no
-asynchronous reset. The clock-gate wrapper ORs the synchronized reset of its
+Every register that is reset uses a synchronous reset, because the ASAP7
+scan flops have no asynchronous reset. The clock-gate wrapper ORs the synchronized reset of its
 domain into the enable, so that gated registers are clocked while the reset
 is asserted. The eight-cycle minimum lets the reset pass the synchronizer
-and reach all such registers. The four-cycle ``pclk`` minimum on ``rst_n``
-lets the APB side see a core reset that would otherwise fall between two
-``pclk`` edges. The effect of a reset of one domain alone is specified in the
-Berberis-SGU interface specification, section 2.
+and reach all such registers.
+
+The APB side takes ``rst_n`` through a plain two-flop synchronizer clocked
+by ``pclk`` (``u_core_reset_pclk_sync``), for its assertion as well as its
+release, so that no ``pclk`` register and no APB output sees an
+unsynchronized signal. Its release comes two ``pclk`` edges after ``rst_n``
+rises, well after the core domain's. The APB state machine is one-hot, and
+its wait-acknowledge state is itself the request to the core domain. The
+four-cycle ``pclk`` minimum on ``rst_n`` lets that synchronizer see every
+core reset before the core domain can answer a request again. The APB side
+may still take an acknowledge in the two ``pclk`` cycles before it sees the
+reset, so the core reset leaves the register snapshot unchanged.
+
+The effect of a reset of one domain alone is specified in the Berberis-SGU
+interface specification, section 2.
 
 4.3 Modes
 ---------
@@ -663,9 +674,11 @@ with scan flops, clock gates, 5% OCV and the uncertainty in.
 The self-checking testbench of ``sgu_top`` follows the Berberis-SGU
 interface specification, not the RTL. It compares each lane element, with
 ``lane_last``, against a reference model in order on each lane, and checks
-all register reads. It runs in Verilator and in the four-state simulator, in
-at most twelve runs that take under 40 s together. The table lists the runs
-(``+test=`` argument) and the cases that each holds.
+all register reads. In every run the APB master fails any change of
+``apb_ready``, ``apb_slverr`` or ``apb_rdata`` that falls neither on a rising
+``pclk`` edge nor on the master's own drive. It runs in Verilator and in the
+four-state simulator, in at most twelve runs that take under 40 s together.
+The table lists the runs (``+test=`` argument) and the cases that each holds.
 
 ============  ================================================================
 Run           Cases
@@ -706,8 +719,11 @@ errors        illegal descriptors, short and long pointer streams and
 apb           every register, reset values, strobes, write-one-to-clear,
               errors on unmapped addresses, ``CTRL.PAUSE`` holding a
               descriptor, counters against the testbench's count, access
-              during a core reset, and a core reset of four ``pclk`` cycles
-              while a counter read waits
+              during a core reset, a core reset of four ``pclk`` cycles
+              while a counter read waits, and 18 core resets that fall inside
+              reads and writes of the ``clk`` registers, at ten points of the
+              first access cycle and eight of later wait cycles, each
+              followed by accesses after the release
 core_reset    three core resets alone in mid-traffic with tags outstanding,
               each followed by a full descriptor, with a descriptor and an
               APB access in the first cycle after the release
