@@ -222,8 +222,9 @@ files into ``views/``, where the sign-off compares them with each rebuild.
   sequential indices of the same parity as the element number, 6.4 for the
   opposite parity, four for scattered indices, and one row a cycle for rows
   shorter than eight elements.
-* Descriptors do not overlap. ``desc_ready`` stays low until the last element
-  of the running descriptor has left its lane and all slices are idle.
+* Descriptors do not overlap. ``desc_ready`` stays low until the running
+  descriptor's beat with ``rowptr_last`` has been read, its last element has
+  left its lane and all slices are idle.
 * Back-pressure on one lane holds the next descriptor, because the running
   descriptor ends only when every lane has taken its elements.
 * An illegal descriptor gathers nothing, and its row pointers are still

@@ -153,8 +153,16 @@ no other error bit. It is counted in ``DESCRIPTORS``.
 
 ``desc_ready`` is high only while no descriptor runs, ``CTRL.PAUSE`` is 0
 and the core domain is out of reset. A descriptor runs from its acceptance
-until its last element has left its lane and all four slices are idle, so
-descriptors never overlap inside the unit.
+until its beat with ``rowptr_last`` has been read, its last element has left
+its lane and all four slices are idle, so descriptors never overlap inside
+the unit. A descriptor with R = 0, or with only empty rows, therefore keeps
+``STATUS.BUSY`` set and ``desc_ready`` low until its beats come, and so does
+a descriptor whose surplus beats rule 3 of section 4.3 discards.
+
+``desc_ready`` follows ``CTRL.PAUSE`` from the third ``clk`` edge after the
+``pclk`` edge at which the write to ``CTRL`` completes, or the fourth when
+that edge falls within the synchronizer's setup time, in both directions. A
+descriptor offered before then can still be taken.
 
 4.2 Row pointers
 ----------------
@@ -167,7 +175,11 @@ R+1 is odd. Row r holds elements P[r] to P[r+1]-1. A pointer is an element
 number. Bits 63:40 of each pointer are ignored.
 
 Row-pointer beats may arrive before their descriptor. They are buffered (512
-pointers) and used in order.
+pointers) and used in order. Once 512 pointers wait, ``rowptr_ready`` stays
+low until their descriptor is accepted, so a source must offer the
+descriptor without waiting for more of its beats to be taken. A source that
+sends every beat before it offers the descriptor stops for good at 512 rows
+or more.
 
 4.3 Pointer errors
 ------------------
@@ -178,6 +190,10 @@ The walker applies these rules, in order, to each pointer that it reads.
    replaced by its predecessor, for the row that it ends and for the row that
    it starts. The row that it ends is empty. ``ERROR_ROW`` records
    ``first_row`` plus that row's index if ``ERROR.DECREASING`` was clear.
+   Each pointer is compared with its predecessor as replaced, so with
+   P = 10, 5, 7 the 7 is decreasing too. A descriptor's first pointer has
+   no predecessor and is not compared with the previous descriptor's last
+   pointer.
 2. If ``rowptr_last`` arrives before R+1 pointers have been read, both
    pointers of that final beat are used, ``ERROR.COUNT`` is set and the
    descriptor ends after the rows that those pointers close.
@@ -194,10 +210,15 @@ A row-pointer beat is never shared between two descriptors.
 Element n is delivered on lane n mod 8. On each lane the elements of a
 descriptor leave in increasing element number. Lanes are independent: one
 lane may run ahead of another while another lane is held by ``lane_ready``.
+While one lane is held, every other lane is guaranteed to take 10 further
+elements, after which it waits for the held lane. The lanes numbered below
+the held lane's pair can take 14. A consumer that waits for more than 10
+further elements on another lane before it releases the held lane
+deadlocks the unit.
 ``lane_last`` is high with the last element of every non-empty row. Empty
 rows produce nothing on the lanes. Every element of every non-empty row of a
 legal descriptor leaves exactly once. ``lane_data`` is the 64-bit word read
-from ``value_base + 8 x index`` of that element.
+from ``value_base + 8 x index`` of that element, modulo 2^48.
 
 6. Memory ports
 ===============
@@ -224,10 +245,11 @@ Port (per slice)      Dir    Width   Meaning
 ------------
 
 An index request fetches the 32 bytes of column indices of one group. Its
-address is ``index_base + 32 x g`` and its length is always 3 (four 8-byte
-beats). Beat k holds the bytes at ``addr + 8k``, with the lower-addressed
-index in bits 31:0. Indices of elements outside the descriptor's range are
-fetched with the group and ignored, and no value request is made for them.
+address is ``index_base + 32 x g``, modulo 2^48, and its length is always 3
+(four 8-byte beats). Beat k holds the bytes at ``addr + 8k``, with the
+lower-addressed index in bits 31:0. Indices of elements outside the
+descriptor's range are fetched with the group and ignored, and no value
+request is made for them.
 
 A value request fetches one to four 16-byte beats inside one 64-byte line.
 Its address has bits 3:0 zero, and ``addr[5:4] + len`` is at most 3. Beat k
@@ -277,6 +299,10 @@ Offset   Name             Access  Domain  Reset        Contents
 0x01C    ``DESCRIPTORS``  RO      clk     0x00000000   descriptors accepted, modulo 2^32
 0x020    ``ERROR_ROW``    RO      clk     0x00000000   row of the first decreasing pointer, modulo 4096
 =======  ===============  ======  ======  ===========  =================================================
+
+``STATUS.IDLE`` is the AND of the slices' ``stat_idle`` (section 8), so it is
+also low in the second cycle after any return beat, a dropped one included.
+A ``STATUS`` read whose snapshot falls in that cycle returns 0x0 at rest.
 
 ``CTRL`` and ``SCRATCH`` take the byte strobes. A write of 1 to an ``ERROR``
 bit clears it, under the strobes. A write to a read-only register is ignored
@@ -335,9 +361,9 @@ changed by a metal revision, because bits 31:8 are fixed by the base layers.
 The slice has the same index and value ports as one slice of the top
 (section 6) and the ports in the table.
 
-====================  =====  =====  ==============================================================
+====================  =====  =====  ====================================================================================
 Port                  Dir    Width  Description
-====================  =====  =====  ==============================================================
+====================  =====  =====  ====================================================================================
 ``clk``               in     1      core clock
 ``rst_n``             in     1      synchronized core reset from ``sgu_top``
 ``scan_en``           in     1      scan shift enable
@@ -356,9 +382,9 @@ Port                  Dir    Width  Description
 ``head_mask``         out    2      element valid bits of the slot
 ``head_last``         out    2      row-end bits of the slot
 ``head_credit``       in     4      one head FIFO entry freed, bit j for position j
-``stat_idle``         out    1      no group queued, in flight or buffered
-``stat_error``        out    1      one-cycle pulse for each dropped return beat
-====================  =====  =====  ==============================================================
+``stat_idle``         out    1      no group queued, in flight or buffered, and low in the second cycle after a return beat
+``stat_error``        out    1      one-cycle pulse for each cycle in which a return beat is dropped on either port
+====================  =====  =====  ====================================================================================
 
 Groups are dealt to the slices in turn: within a descriptor, group g goes to
 slice g mod 4, and the walker deals at most one group a cycle. A slice
@@ -457,22 +483,30 @@ Descriptor offered while one runs                      waits: ``desc_ready`` sta
 10. Rates and latency
 =====================
 
-The table gives the sustained rates that the unit reaches with enough
-memory parallelism, with T = TRACKER_ENTRIES (48).
+The table gives the sustained rates that the unit reaches and the value
+latency up to which it holds them. The latency is counted at the ports, from
+the edge at which a value request is taken to the edge at which its first
+beat arrives, with every port returning in order at one fixed latency and
+the lanes always ready. The index latency is hidden up to 121 cycles,
+counted in the same way at the index ports.
 
 =========================================================  =====================  =====================
 Index pattern                                              Elements a cycle       Latency hidden
 =========================================================  =====================  =====================
-Scattered (no two neighbouring indices in one line)        4 (1 a slice)          T cycles
-Sequential, index parity equal to element parity,          8                      2T cycles
+Scattered (no two neighbouring indices in one line)        4 (1 a slice)          44 cycles
+Sequential, index parity equal to element parity,          8                      90 cycles
 crossing 64-byte lines
-Sequential, line-aligned (index equal to element number    8                      4T cycles
+Sequential, line-aligned (index equal to element number    8                      185 cycles
 modulo 8)
-Sequential, index parity opposite to element parity        6.4                    2.5T cycles
+Sequential, index parity opposite to element parity        6.4                    110 cycles
 Rows shorter than 8 elements                               one row a cycle        as above
 =========================================================  =====================  =====================
 
 The slot-read interval is measured at the ports from the cycle in which the
 value beat that completes a head slot is on ``val_rsp_*`` to the cycle in
 which ``lane_valid`` of that slot's element rises. Without contention it is
-5 cycles, and it is at most 6.
+5 cycles. It is at most 6 while every port returns in order at one fixed
+latency and the lanes are always ready. Otherwise a slot can wait longer:
+for an earlier slot of its lanes, since lanes deliver in element order, for
+its lane while ``lane_ready`` is low, or for another slice's head entry when
+the slices' return latencies differ, even with its own lane free.

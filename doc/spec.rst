@@ -181,13 +181,15 @@ Index pattern                     Beats  Requests  Cycles  Elements  Latency
 Scattered                         8      8         8       4         T
 Same parity, crossing lines       4      2         4       8         2T
 Line-aligned (index = n mod 8)    4      1         4       8         4T
-Opposite parity                   5      2         5       6.4       2T
+Opposite parity                   5      2         5       6.4       2.5T
 ================================  =====  ========  ======  ========  =======
 
-For opposite parity the request count gives 2.5T, and the smaller figure of
-2T is the one guaranteed. With T = 48 the unit hides 48, 96 and 192 cycles of
-value latency in the three main cases. The index buffer holds 32 groups,
-which hide 128 cycles of index latency at four cycles a group. At most
+The table's latency is the time that a tag may be held inside the slice's
+loop: 48, 96, 192 and 120 cycles with T = 48. The index buffer holds 32
+groups, which give 128 cycles at four cycles a group. Part of that time is
+spent inside the slice, so less is hidden at the ports. Counted there, the
+unit holds its rates up to 44, 90, 185 and 110 cycles of value latency and
+121 cycles of index latency, and these are the guaranteed figures. At most
 T x 8 = 384 elements are in flight against 512 slot halves, and the value
 buffer does not limit issue.
 
