@@ -94,7 +94,8 @@ module sgu_apb_regs (
 
   // Local registers, unmapped addresses and core registers during a core reset
   // complete in the first access cycle. The decision is taken in the access
-  // phase, so that an access in the first cycle after either reset is served.
+  // phase, so that an access whose setup phase lies in the last cycle of a
+  // reset, as the APB side sees it, is served.
   assign immediate       = idle_q & access & (select_local | !select_core | !core_active);
   assign immediate_error = !select_local & (!select_core | !core_active);
   assign start_request   = idle_q & access & !immediate;
