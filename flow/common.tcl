@@ -150,7 +150,7 @@ proc check_constraints {} {
   set faults {}
   set listed 0
   foreach line [split $::setup_messages \n] {
-    if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line]} {
+    if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?} $line]} {
       set listed 1
     } elseif {[regexp {^Warning:} $line]} {
       set listed 0
