@@ -46,9 +46,10 @@ if {$corner eq "SS"} {
 
 # ---- Register clock latency --------------------------------------------------
 
-# The earliest and latest clock arrival at the registers and macros of the
-# level, clock gates left out, at the slow corner from its clock port. The
-# top aligns its own registers with a slice's by these figures.
+# The earliest, latest and mean clock arrival at the registers and macros of
+# the level, clock gates left out, at the slow corner from its clock port.
+# The top aligns its own registers with a slice's by these figures, and its
+# ECO times its ports against the unit's mean arrival with the last.
 if {$corner eq "SS"} {
   set arrivals {}
   foreach pin [get_pins -hierarchical {*/CLK */clk */rclk */wclk}] {
@@ -61,7 +62,8 @@ if {$corner eq "SS"} {
     }
   }
   set file [open $views_dir/${design}_clock_$corner.txt w]
-  puts $file [format "registers %d earliest %.1f latest %.1f" [llength $arrivals] \
-    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  puts $file [format "registers %d earliest %.1f latest %.1f mean %.1f" [llength $arrivals] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
   close $file
 }

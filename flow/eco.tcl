@@ -22,6 +22,9 @@ source $flow_dir/routed_edits.tcl
 # The stage repairs only what the extracted timing finds failing, so a
 # layout that meets every bound leaves it unchanged.
 extract routed
+if {[info exists unit_port_reference] && $unit_port_reference} {
+  source $flow_dir/unit_reference.tcl
+}
 set found [violations routed]
 set total 0
 dict for {kind count} $found {

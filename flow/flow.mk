@@ -41,7 +41,7 @@ more_inputs_5_global_place := flow/crossing_region.tcl flow/spare_cells.tcl flow
 more_inputs_8_clock_tree   := flow/clock_trunk.tcl flow/clock_balance.tcl flow/scan_reorder.tcl
 more_inputs_9_route        := flow/coupling_rules.tcl
 more_inputs_10_classes     := flow/clock_balance.tcl flow/coupling_rules.tcl flow/routed_edits.tcl
-more_inputs_11_eco         := flow/routed_edits.tcl
+more_inputs_11_eco         := flow/routed_edits.tcl flow/unit_reference.tcl
 
 # Stages behind the clock tree time the slow and the fast corner together.
 corners_8_clock_tree := SS FF

@@ -184,6 +184,11 @@ set clock_tree_hold   1
 
 set hold_rebuild      1
 
+# The ECO times the core ports against the unit's mean clock arrival, as the
+# flat timing does (unit_reference.tcl), because the setup margin before
+# routing left the row-pointer valid at -2.7 ps flat at 833 ps (run 54).
+set unit_port_reference 1
+
 # ---- Routing -----------------------------------------------------------------
 
 # Long nets on paths near their bound get twice the least spacing
