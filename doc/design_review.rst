@@ -741,6 +741,31 @@ same form.
        release's change signs off in full on its own layout; flat timing
        reads libraries that have the arc.
      - Run 52; open
+   * - L56
+     - The top's constraints refer its core port delays to the register
+       nearest the mean clock arrival, which the top alone takes over its
+       own registers and the flat timing over the unit's, most of them in
+       the slices and later (338.8 against 348.0 ps at SS). The ECO, judged
+       on the top alone, left two input paths that the flat timing failed
+       (row-pointer valid into the buffer occupancy at -2.7 ps, lane ready
+       into the transfer count at -1.4 ps, 833 ps).
+     - moderate
+     - The top's ECO reads the constraints again with the core ports
+       referred to the unit's mean arrival, which it computes from its own
+       registers and, for each slice, the arrival at its clock pin plus the
+       slice's register count and mean arrival from its clock view.
+     - Run 54: flat timing passes at both grades
+   * - L57
+     - The metal trial's patch, made again on the layout of run 54 with the
+       changed RTL copies carrying the APB side's mending, takes 54 spare
+       cells (17 NOR2) and finds no free NOR2 in reach of
+       ``u_core_regs.error_row_q``, so it does not fit.
+     - moderate
+     - None in this release. The trial runs at commit ``bcce864`` on
+       release 1.4's layout (run 52). Which part of the growth comes from
+       the new netlist and which from the snapshot's new load enable was not
+       looked into.
+     - Run 55; open
 
 3. Review of the 1.2 GHz grade plan
 ===================================
@@ -817,25 +842,31 @@ covers each finding and its result.
 4. Mutant survivors
 ===================
 
-The mutant checks of both levels pass their bars (top 28 of 30 and 18 of 20
-in control logic, slice 28 of 30 and 18 of 20). The slice figures come from
-the slice's sign-off of the bench, coverage and mutants after the held-return
-cases were added to the bench run memory. The survivors that no test at the
-ports can expose within the specification are listed below with the reason,
-together with slice mutant 29, which those cases catch. The table gives them
-by level and number of the sign-off draw.
+The mutant checks of both levels pass their bars (top 28 of 30 and 17 of 20
+in control logic, slice 28 of 30 and 18 of 20, run 54). The top's draw
+changed with the APB side's RTL in run 54, and the slice's RTL and draw did
+not. The survivors that no test at the ports can expose within the
+specification are listed below with the reason, together with slice mutant
+29, which the held-return cases of bench run memory catch. The table gives
+them by level and number of the sign-off draw.
 
 =====  ======  ===========================================  =====================================================
 Level  Number  Place                                        Reason
 =====  ======  ===========================================  =====================================================
-top    1       APB state, waiting on the acknowledge        an access waiting at a core reset ends one ``pclk``
-                                                            cycle earlier, which the specification leaves free
+top    21      first stage of the APB reset synchronizer    the APB side leaves an APB reset one ``pclk`` edge
+                                                            sooner, and the specification leaves the wait states
+                                                            of an access at the release free
 top    25      value buffer, masked low half at position 0  only a descriptor's first group has one, and the
                                                             drain already holds that slot as its head
-top    95      clock-gate reset of a drain record           the record has no reset and is always rewritten at
+top    91      APB state, core reset seen in wait-release   the state is never entered at either grade: the
+                                                            acknowledge falls three ``clk`` edges after the
+                                                            request does, before the next access phase can
+                                                            start. It keeps the handshake correct for a core
+                                                            clock slower than about 3.4 ns
+top    96      clock-gate reset of a drain record           the record has no reset and is always rewritten at
                                                             least three cycles before it is read
-top    103     drain read enable of an empty slot           an extra register-file read whose data is unused
-slice  7       clock of a drain record gate                 as top 95
+top    104     drain read enable of an empty slot           an extra register-file read whose data is unused
+slice  7       clock of a drain record gate                 as top 96
 slice  21      release of slot 82 as the head leaves 80     the drain takes slot 82's state into its own
                                                             register in the same cycle
 slice  29      value buffer set logic of the group write    caught by bench run memory. The mutant marks slot
@@ -847,7 +878,7 @@ slice  29      value buffer set logic of the group write    caught by bench run 
                                                             end withholds one value request a case and covers
                                                             every ring position and slot half.
 slice  91      index buffer fetch load                      an extra fetch whose data is unused
-slice  99      clock-gate reset of an index record          as top 95
+slice  99      clock-gate reset of an index record          as top 96
 =====  ======  ===========================================  =====================================================
 
 5. Review of the crosstalk closure plan

@@ -10,14 +10,16 @@ The sparse-index gather unit (``sgu_top``) is a hard block of
 contains four placed copies of the hardened slice (``sgu_slice``,
 74.304 x 110.16 um) and 22 SRAM macros. Its ports and registers are
 specified in the Berberis-SGU interface specification, and its design in the
-Berberis-SGU specification. This note goes with release 1.3 (commit
-``e2a53b7``), in which one layout is signed off at both levels at two speed
-grades: 1.1 GHz (909 ps), the specification's grade, and 1.2 GHz (833 ps)
-(run 47). Figures below come from run 44, which the release repeated, unless
-another run is named. Section 12 gives the block's crosstalk reading and
-what changed from release 1.2 (commit ``98c94a1``), section 11 what an
-integrator sees change between the grades and from release 1.1 (commit
-``b395bf5``), and section 10 what changed from release 1.0 to 1.1.
+Berberis-SGU specification. This note goes with release 1.5 (commit
+``af2760e``), in which one layout is signed off at both levels at two
+speed grades: 1.1 GHz (909 ps), the specification's grade, and 1.2 GHz
+(833 ps) (run 54). Figures in sections 2 to 9 come from run 44 unless
+another run is named. Section 14 gives what changed from release 1.4
+(commit ``bcce864``) with release 1.5's figures, section 13 what changed
+from release 1.3 (commit ``e2a53b7``), section 12 the block's crosstalk
+reading and what changed from release 1.2 (commit ``98c94a1``), section 11
+what an integrator sees change between the grades and from release 1.1
+(commit ``b395bf5``), and section 10 what changed from release 1.0 to 1.1.
 
 2. Clocks
 =========
@@ -151,7 +153,7 @@ Bits           Clock   Contents         Length   Inverts
 4k+3 to 4k     clk     slice k          1,189    yes
 16             clk     top logic        2,193    yes
 17, 18         clk     top logic        2,192    no
-19             pclk    APB domain       82       no
+19             pclk    APB domain       80       no
 =============  ======  ===============  =======  =========
 
 Shift runs at 100 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1.
@@ -159,10 +161,11 @@ Shift runs at 100 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1.
 only a QN output, so each stage inverts, and a chain of odd length gives the
 complement of its input. The chains are ordered by clock leaf inside the
 block, which leaves their lengths and ends as listed. The chains hold the
-spare flops of release 1.4: 11 in each slice chain, 80 over the top's
-three core chains and 4 on the APB chain, whose group is clocked from
-``pclk`` like the registers beside it. A slice chain is now of odd length
-and inverts.
+spare flops: 11 in each slice chain and 80 over the top's three core
+chains. A spare flop is clocked like the register nearest it, and in
+release 1.5 no group's nearest register is in the ``pclk`` domain, so the
+APB chain holds none (4 in release 1.4). A slice chain is of odd length and
+inverts.
 
 7. Power and layers
 ===================
@@ -410,3 +413,58 @@ its ``output_data_q``). The flat readings are better than release 1.3's.
 Plain setup, which the sign-off times, is better at every level and both
 grades.
 
+
+14. APB core reset and changes from release 1.4
+===============================================
+
+Release 1.5 keeps release 1.4's outlines, pins, macros, grades, port
+budgets, resets and register map. The APB side now takes ``rst_n`` through
+a two-flop ``pclk`` synchronizer, for its assertion as well as its release,
+so that a core reset changes ``apb_ready``, ``apb_slverr`` and
+``apb_rdata`` only after ``pclk`` edges (interface specification, section
+7). An access to a ``clk`` register that waits when the APB side sees the
+reset ends with ``apb_slverr`` and never leaves the handshake half set. The
+slice's layout and views are release 1.4's. The top's layout is new, with 20
+spare groups in place of 21.
+
+The table gives what an integrator sees change.
+
+==========================================  ===================  ===================
+Figure                                      Release 1.4          Release 1.5
+                                            (run 51)             (run 54)
+==========================================  ===================  ===================
+Setup at SS, 909 ps, slice / top / flat     +104.6 / +107.0 /    +104.6 / +105.0 /
+                                            +93.3 ps             +93.1 ps
+Setup at SS, 833 ps, slice / top / flat     +37.2 / +31.0 /      +37.2 / +29.0 /
+                                            +17.3 ps             +17.1 ps
+Hold at FF, slice / top / flat              +7.5 / +12.0 /       +7.5 / +9.3 /
+                                            +7.5 ps              +7.5 ps
+Flat insertion at SS / skew                 293-386 / 93.0 ps    297-389 / 91.7 ps
+Block power, workload, 909 / 833 ps         223.8 / 238.7 mW     224.0 / 238.9 mW
+Static IR drop at 833 ps, slice and top     0.99%, 1.59%         0.99%, 1.59%
+Placed cells of the unit (with taps)        93,138 (102,725)     93,603 (103,190)
+Spare cells of the unit                     1,950                1,920
+Hold buffers of the unit                    5,088                5,278
+Scan chain lengths, slice / top core / APB  1,189 / 2,193,       1,189 / 2,193,
+                                            2,192, 2,192 / 82    2,192, 2,192 / 80
+==========================================  ===================  ===================
+
+A chip-level test program must take the APB chain's new length. The
+router's coupling-aware estimate reads, at setup at SS and hold at FF,
+func mode:
+
+==========================  ===================  ===================
+Reading (ps)                Release 1.4          Release 1.5
+                            (run 51)             (run 54)
+==========================  ===================  ===================
+Setup, 909 ps, slice        -49.4                -49.4
+Setup, 909 ps, top / flat   -83.5 / -64.3        -90.6 / -98.1
+Setup, 833 ps, slice        -129.6               -129.6
+Setup, 833 ps, top / flat   -177.7 / -158.9      -191.8 / -188.5
+Hold, slice / top / flat    -13.3 / -9.5 /       -13.3 / -23.2 /
+                            -14.9                -17.5
+==========================  ===================  ===================
+
+The top's new layout reads worse, with its worst hold on ``lane_ready`` into
+the lanes' output valid. Plain setup and hold, which the sign-off times,
+pass at every level and both grades.

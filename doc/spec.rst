@@ -545,18 +545,18 @@ Inverter    5           4               12
 
 Spares are counted in the sign-off's cells, area and utilization, and never
 toward the planned size. ``make spare-tables`` gives each level's cells, area
-and utilization with and without them, and those of run 51 are kept in
+and utilization with and without them, and those of run 54 are kept in
 ``doc/spares``. The table gives their totals.
 
 =================================  ==============  ==============
 Figure                             sgu_slice       sgu_top
 =================================  ==============  ==============
-Spare groups (cells)               11 (330)        21 (630)
-Placed cells without / with        17,154 /        22,572 /
-spares                             17,484          23,202
-Cell area without / with spares    3,023.5 /       3,986.3 /
-(um2)                              3,067.4         4,070.4
-Utilization without / with         57.3 / 57.8%    68.0 / 68.2%
+Spare groups (cells)               11 (330)        20 (600)
+Placed cells without / with        17,154 /        23,067 /
+spares                             17,484          23,667
+Cell area without / with spares    3,023.5 /       4,000.8 /
+(um2)                              3,067.4         4,080.7
+Utilization without / with         57.3 / 57.8%    68.1 / 68.2%
 spares
 =================================  ==============  ==============
 
@@ -854,10 +854,14 @@ outlines, pins, macros and grades and adds the crosstalk rules of section
 6.3 (runs 20 to 47). Release 1.4 keeps the RTL's function and adds the
 spare cells of section 6.4 and the metal revision of section 6.5, whose
 wrapper is the one RTL change, with a class stage between routing and the
-ECO, which now only repairs (runs 48 to 53). A later change of function is
-made with metal and via layers on the spares of release 1.4, as ``make
-metal-trial`` makes the 16-bit ``ERROR_ROW`` change on a copy of its final
-layout (run 52), and is signed off with the frozen-layout check against it.
+ECO, which now only repairs (runs 48 to 53). Release 1.5 takes the core
+reset into the APB side through a ``pclk`` synchronizer (section 4.2), with
+a new layout whose ECO times the top's ports against the unit's mean clock
+arrival (runs 54 to 56). A later change of function is made with metal and
+via layers on the spares, as ``make metal-trial`` makes the 16-bit
+``ERROR_ROW`` change on a copy of release 1.4's final layout (run 52), and
+is signed off with the frozen-layout check against it. On release 1.5's
+layout the same patch does not fit the spares in reach (run 55).
 
 10.1 Outlines at RTL freeze
 ---------------------------
@@ -891,7 +895,7 @@ sgu_top    329.616 x 170.64        333.936 x 174.96        58,425
 -----------------
 
 The table gives the placed cells of each level by kind from the final
-databases of run 51 (release 1.4). Logic is the synthesized logic apart from flops and
+databases of run 54. Logic is the synthesized logic apart from flops and
 clock gates, with the logic that setup repair rebuilt, and the repair kinds
 are the buffers that each repair step added. Fill is not counted. The
 figures come from ``make spare-tables``, which sorts the cells by the names
@@ -900,25 +904,26 @@ that ``scripts/hold_classes.tcl`` uses.
 ==================  =========  =========  ===========
 Kind                sgu_slice  sgu_top    Unit
 ==================  =========  =========  ===========
-Logic               9,109      9,456      45,892
+Logic               9,109      9,810      46,246
 Scan flops          4,712      6,581      25,429
 Clock gates         159        51         687
 Port buffers        613        2,166      4,618
-Slew repair         969        628        4,504
-Setup repair        579        1,688      4,004
-Hold repair         881        1,564      5,088
-Clock buffers       132        438        966
-Spares              330        630        1,950
-Placed cells        17,484     23,202     93,138
+Slew repair         969        748        4,624
+Setup repair        579        1,305      3,621
+Hold repair         881        1,754      5,278
+Clock buffers       132        652        1,180
+Spares              330        600        1,920
+Placed cells        17,484     23,667     93,603
 Taps                1,206      4,763      9,587
-With taps           18,690     27,965     102,725
+With taps           18,690     28,430     103,190
 ==================  =========  =========  ===========
 
 The unit column counts the slice four times. Placed cells are counted as the
 sign-off counts them, without taps and fill; this is the figure that the
-plan's 100,000 placed cells is compared with, and the unit holds 93,138,
-of them 1,950 spares, which do not count toward the plan. With taps it
-holds 102,725. Release 1.3 held 91,611 and 101,198 (run 44). Slew repair counts the slice's repeaters on
+plan's 100,000 placed cells is compared with, and the unit holds 93,603,
+of them 1,920 spares, which do not count toward the plan. With taps it
+holds 103,190. Release 1.4 held 93,138 and 102,725 (run 51), and release
+1.3 91,611 and 101,198 (run 44). Slew repair counts the slice's repeaters on
 wires over 40 um. Release 1.2 held 91,072 and 100,659 (run 18), with 5,953
 hold buffers. Release 1.1 held 88,723 and 98,310 (run 15),
 with 4,660 hold buffers in the unit; release 1.2's repair at 833 ps adds
