@@ -70,6 +70,10 @@ Run    Level        Stage          WNS (ps)   TNS (ps)  Hold    Overflow    DRC 
 51     sgu_top      sign-off       +107.0     0         +12.0   0           0    4 runs PASS, --record, spares
 52     sgu_top      metal trial    +17.3      n/a       +7.5    n/a         0    ERROR_ROW on spares; all pass
 53     both         release        +37.2      0         +7.5    0           0    4 runs PASS, 1.4; exit status 0
+54     sgu_slice    sign-off       +104.6     0         +7.5    0           0    4 runs PASS, --record, APB reset
+54     sgu_top      sign-off       +105.0     0         +9.3    0           0    4 runs PASS, --record, unit ref.
+55     sgu_top      metal trial    n/a        n/a       n/a     n/a         n/a  ERROR_ROW patch does not fit
+56     both         release        +29.0      0         +7.5    0           0    4 runs PASS, 1.5; exit status 0
 =====  ===========  =============  =========  ========  ======  ==========  ===  ==================================
 
 Runs 03 and 04 are trials that were not kept. Their records give the
@@ -110,7 +114,11 @@ hold as routed, and run 51 the build of release 1.4, whose rows give the
 setup at 909 ps of each level. Runs 50 and 52 try the next release's
 metal change on copies of runs 49 and 51; their rows give the flat setup
 at 833 ps and the flat hold. Run 53 is release 1.4, built and judged as
-run 47 was; its row gives the slice's setup at 833 ps and its hold.
+run 47 was; its row gives the slice's setup at 833 ps and its hold. Run 54
+is the build of release 1.5, whose rows give the setup at 909 ps of each
+level, and run 55 tried the metal change again on its layout.Run 56 is
+release 1.5, built and judged as run 53 was; its row gives the top's setup
+at 833 ps and the slice's hold.
 
 2. Releases
 ===========
@@ -130,9 +138,12 @@ Release  Release commit   Record commit    Run  What changed
                                                 909 ps and at 833 ps (1.2 GHz) at both levels
 1.3      ``e2a53b7``      ``4bc5169``      47   crosstalk cures of runs 20 to 44: rules,
                                                 named classes, crossing region, trunk rule
-1.4      ``bcce864``      see note         53   spare cells, metal revision, class stage and
+1.4      ``bcce864``      ``2ccde39``      53   spare cells, metal revision, class stage and
                                                 repair-only ECO; make signoff exits 0
+1.5      ``af2760e``      see note         56   core reset into the APB side through a pclk
+                                                synchronizer, one-hot APB state, new top layout
+                                                whose ECO times ports against the unit's mean
 =======  ===============  ===============  ===  ==================================================
 
-Release 1.4's record commit is the commit that adds its row to this table,
+Release 1.5's record commit is the commit that adds its row to this table,
 since a commit cannot name itself.
