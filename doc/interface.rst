@@ -210,10 +210,16 @@ A row-pointer beat is never shared between two descriptors.
 Element n is delivered on lane n mod 8. On each lane the elements of a
 descriptor leave in increasing element number. Lanes are independent: one
 lane may run ahead of another while another lane is held by ``lane_ready``.
-While one lane is held, every other lane is guaranteed to take 10 further
-elements, after which it waits for the held lane. The lanes numbered below
-the held lane's pair can take 14. A consumer that waits for more than 10
-further elements on another lane before it releases the held lane
+That distance is bounded by position. While a lane is held with an element
+of group g waiting, every other lane takes its elements of the groups below
+g + 10 and then waits for the held lane. The lanes numbered below the held
+lane's pair (lanes 2j and 2j+1, where j is the held lane's slot position,
+section 1) take their elements of the groups below g + 14. How many further
+elements a lane takes therefore depends on where it stood when the hold
+began: a lane that was behind the held lane takes more than 10, and a lane
+that had already reached its bound takes none. A consumer that, before it
+releases the held lane, waits on another lane for an element of group
+g + 10 or later (g + 14 or later on the lanes below the held lane's pair)
 deadlocks the unit.
 ``lane_last`` is high with the last element of every non-empty row. Empty
 rows produce nothing on the lanes. Every element of every non-empty row of a
